@@ -1,0 +1,150 @@
+.. ==========================================================================
+.. budgets.rst
+.. Partition size, port budgets and grid of hb_part
+.. ==========================================================================
+
+===========================
+hb_part Sizes and Budgets
+===========================
+
+1 Outline
+=========
+
+The partition holds four SRAMs in two columns above an intake band along
+its bottom edge. The left column stacks the two pending-queue banks
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x 219.77 um) and the calendar
+(the same macro) above them. The right column holds the calibration table
+(``RM_IHPSG13_1P_1024x32_c2_bm_bist``, 416.64 x 336.46 um) on top of the
+intake band. The width is set by the two columns and the opening of at
+least 120 um between them, and the height by the standard-cell area at 52%
+utilization of the area outside the macros and their halos.
+
+The figures of the first synthesis of the partition RTL are listed below.
+Scan flip-flops replace every flip-flop after the floorplan, so the
+utilization counts the netlist with its scan flip-flops.
+
+==========================================  =============
+Figure                                      Value
+==========================================  =============
+Cells after synthesis                       17,130
+Registers                                   4,536
+Standard-cell area after synthesis          341,329 um2
+Standard-cell area with scan flip-flops     414,861 um2
+Macro area                                  592,133 um2
+Macro area with 4 um halos                  620,140 um2
+==========================================  =============
+
+The outline that follows from these figures is listed below. The die is a
+whole number of sites (0.48 um) and rows (3.78 um), with a core margin of 10
+sites at the sides and 2 rows at the bottom and top.
+
+==========================================  ======================
+Item                                        Value
+==========================================  ======================
+Die                                         1,249.92 x 1,160.46 um
+Core                                        1,240.32 x 1,145.34 um
+Area outside macros and halos               800,448 um2
+Standard-cell utilization at floorplan      51.8%
+Opening between the columns                 137.6 um
+==========================================  ======================
+
+The width stays at the planned 1,250 um, because the bottom row of the top
+holds three partitions side by side. The extra area goes into the height,
+which the top has to spare.
+
+2 Macro Placement
+=================
+
+The macros keep the positions listed below (lower-left corner, N is
+upright and FS is flipped about the x axis). Every pin of these macros is on
+one edge, and the macros block Metal1 to Metal4.
+
+=====================  ======  =================  ============================
+Macro                  Orient  Lower left (um)    Pins face
+=====================  ======  =================  ============================
+Queue bank 0           FS      4.80, 238.14       Up, into the pairing channel
+Queue bank 1           N       4.80, 548.10       Down, into the pairing channel
+Calendar               N       4.80, 835.38       Down, toward bank 1
+Calibration table      N       827.52, 238.14     Down, into the intake band
+=====================  ======  =================  ============================
+
+The intake band is 230 um high, the pairing channel between the banks 90 um
+and the channel under the calendar 70 um. Each macro has a 4 um hard halo,
+and the 16 um in front of its pin edge is held to half density so that the
+capture registers sit at the pins and still leave room for pin access.
+
+3 Clock
+=======
+
+``core_clk`` has a period of 9.6 ns in functional mode and 40 ns in scan
+shift. The uncertainty is 0.29 ns for setup and 0.05 ns for hold, and cell
+and net delays are derated by 5% early and late. Every port is driven by
+``sg13g2_buf_4`` and every output carries 10 fF.
+
+4 Port Budgets
+==============
+
+The port budgets are shares of the top's budgets. Each delay counts from
+the mean clock arrival at the partition's registers, so that the top can
+balance its own tree against that mean. The functional budgets are listed
+below.
+
+==============================================  =========  ======  ======
+Ports                                           Kind       Max     Min
+==============================================  =========  ======  ======
+``edge_valid``, ``edge_data``                   Input      5.6 ns  0.0 ns
+``core_rst_n``, ``time_sync``, ``sort_ready``,  Input      5.6 ns  0.0 ns
+``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+``cfg_wdata``
+``scan_en``, ``test_mode``, ``scan_in``         Input      5.6 ns  0.0 ns
+``sort_*``, ``cfg_rdata``, ``cfg_ready``        Output     4.0 ns  0.0 ns
+``scan_out``                                    Output     4.0 ns  0.0 ns
+==============================================  =========  ======  ======
+
+An edge port has 3.8 ns of input delay at the top's pin. The feed channel
+to the partition adds up to 1.8 ns, so the partition sees 5.6 ns and keeps
+3.71 ns (9.6 - 0.29 - 5.6) for its port register.
+
+The stream and configuration ports are registered at both ends. The
+partition's output delay of 4.0 ns leaves 5.31 ns inside the partition for
+clock-to-output and the wire to the pin, and 4.0 ns in the top for the wire
+across the band and the setup of its register. The inputs from the top are
+registered at the partition's pins and take the same 5.6 ns as the edge
+ports. ``core_rst_n`` leaves the top's synchronizer and reaches every
+register of the partition, so its 3.71 ns cover a buffer tree of about
+4,500 reset pins.
+
+In scan shift every input and output has 12.0 ns: the top's 10 ns at its
+own pins and 2 ns for its wiring to the partition.
+
+5 Power Grid
+============
+
+The partition's grid uses Metal1 rails under the cells, Metal5 straps over
+the SRAMs and TopMetal1 straps over the whole partition. TopMetal2 is left
+to the chip. The TopMetal1 straps are the partition's supply pins, and the
+top must run its own TopMetal1 straps over them at the figures below.
+
+=========================  =======================================
+Item                       Value
+=========================  =======================================
+TopMetal1 strap width      2.20 um
+TopMetal1 pitch            75.60 um, each pitch one VDD and one VSS
+VSS strap centres          18.40 um + k x 75.60 um from the left die edge
+VDD strap centres          56.20 um + k x 75.60 um from the left die edge
+Metal5 straps over SRAMs   2.00 um wide, 25.20 um pitch
+=========================  =======================================
+
+The partition's lower-left corner must therefore lie on a multiple of
+75.6 um in x in the top, or the top's offset must follow the placement.
+The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on
+Metal4 and are joined to the Metal5 straps that cross them.
+
+6 Pins
+======
+
+The edge ports lie on the bottom edge on Metal2, one 76.9 um slot a channel,
+channel 0 on the left. A slot holds ``edge_valid[c]`` and then
+``edge_data[20c]`` to ``edge_data[20c+19]`` at a pitch of 3.36 um. Every
+other port lies on the top edge on Metal2, in the right third of the width,
+at a pitch of 2.40 um. Signals route on Metal2 to Metal5.
