@@ -250,9 +250,9 @@ modulo 2^24. Every later stage uses the corrected leading time.
 Each partition writes its hits into a calendar of 128 buckets of one tick, 4
 entries each, by the coarse part ``t`` of the corrected leading time. A
 bucket becomes due at port time ``t + 128``. A drain pointer ``D`` names the
-next bucket to release. It passes an empty due bucket in one cycle, and reads
-a due bucket that holds hits one entry per cycle, and so may fall behind the
-due time. The hits of one bucket are released in order of fine time, ties in
+next bucket to release. It passes up to two empty due buckets in one cycle,
+and reads a due bucket that holds hits one entry per cycle, so it may fall
+behind the due time and then catch up. The hits of one bucket are released in order of fine time, ties in
 the order they were written.
 
 A hit is dropped when it cannot be written, in one of the cases below.
@@ -510,8 +510,9 @@ Bits     Field
 
 ``sort_time`` is the coarse time of the last bucket released: every hit with a
 corrected leading coarse time up to and including ``sort_time`` has been
-transferred. It only moves forward, and after the time base is loaded it
-stays within 2048 ticks behind port time.
+transferred. It only moves forward. After the time base is loaded, and
+while ``sort_ready`` is not held low for long, it stays within 2048 ticks
+behind port time.
 
 7.4 Configuration port
 ----------------------

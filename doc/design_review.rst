@@ -1,0 +1,122 @@
+.. ==========================================================================
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ==========================================================================
+
+==========================
+Hawksbill-HB Design Review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Every
+finding below changed the plan. The table gives the failing case, its
+severity, the fix and the testbench run or layout run that covers it. Runs
+named ``part:NAME`` belong to the partition testbench and ``top:NAME`` to the
+block testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 64 channels at 1.6 Mhit/s offer 0.985 hit per cycle to a merge that
+       pops one per cycle. With random arrivals, 8-entry merge FIFOs lost
+       1.1% of hits without counting them, and a periodic run hides this.
+     - Serious
+     - 16-entry FIFOs, ready back to each partition's release, every loss
+       counted and reported in the trailer, measured loss stated
+     - ``top:workload`` (``hit_rate_per_kcycle``), ``top:random_load``
+       (every lost hit matched to the counters)
+   * - R2
+     - A reset released between a rising and a falling edge made pairing by
+       queue position drop every later hit of the channel. A lost edge did
+       the same or gave wrong widths.
+     - Serious
+     - Pairing by time: a head that cannot be the partner is removed and
+       counted as an orphan, and the edge is decided again
+     - ``part:pairing`` (reset mid-pulse, lost rising edge, lost falling
+       edge, full queue)
+   * - R3
+     - A calendar bucket cannot be released in one cycle. At the full edge
+       rate the drain fell 11 ticks behind while the next lap's first write
+       came 10 cycles after a bucket was due.
+     - Serious
+     - Drain pointer, release time on the stream, lateness judged against
+       the drain pointer, writes into an undrained bucket dropped and counted
+     - ``part:calendar`` (full edge rate, four full buckets then a narrow
+       pulse into the first)
+   * - R4
+     - Entries are written in trailing-edge order, so a 30-cycle pulse left
+       after a 5-cycle pulse 7.5 ns later in the same tick.
+     - Serious
+     - Four release registers sort a bucket by fine time
+     - ``part:calendar`` (two and four hits in one tick, widths reversed)
+   * - R5
+     - With 10 cycles of latency, 16 channels ending 104-tick pulses together
+       put the last hit one cycle after its bucket was due.
+     - Serious
+     - Latency cut to 8 cycles, falling edges granted first, lateness bound
+       stated in the interface specification
+     - ``part:lateness`` (16 simultaneous maximum-width pulses, falling
+       stream lag at the bound and one cycle beyond)
+   * - R6
+     - With ``hit_ready`` low from cycle 1,700 of a frame at full load, the
+       output buffer filled before the boundary with no room for a trailer
+       or the next header.
+     - Serious
+     - Two entries reserved, a frame whose header cannot be written is
+       skipped whole and counted in the next header
+     - ``top:link_stall`` (ready low for one cycle, across one boundary,
+       across three frames)
+   * - R7
+     - A ``frame_sync`` 1,000 cycles into a frame reloaded the time counter
+       and mixed buckets of two laps. After a core reset alone the counter
+       disagreed with the TDC.
+     - Serious
+     - The first sync after a core reset loads the counter, edges are
+       ignored until then, later syncs off a boundary are counted and ignored
+     - ``top:sync`` (early, late, mid-frame and missing sync),
+       ``top:core_reset``
+   * - R8
+     - A 685 um queue bank beside the 417 um calibration macro in a 1,170 um
+       partition left a 68 um opening for about 140 signals.
+     - Serious
+     - Partition widened to about 1,250 um with an opening of at least
+       120 um, die to about 4,050 x 3,000 um
+     - Partition global-route congestion map, floorplan check script
+       (opening width)
+   * - R9
+     - An APB write that reached the core side just before ``presetn`` is
+       still written, so "abandoned" could not be met exactly.
+     - Minor
+     - An access already on the core side completes, others are abandoned,
+       each half of the crossing waits for the other's reset
+     - ``top:apb_reset`` (``presetn`` at each phase, either outcome accepted)
+   * - R10
+     - 336 ports in the 150 um feed channel need a 0.45 um pitch, below
+       Metal2's 0.48 um.
+     - Minor
+     - Metal2 and Metal4 alternately, pitch in the integration notes
+     - Floorplan check script (pin layers and order)
+   * - R11
+     - The SRAMs' slow-corner address hold times (0.74 to 0.89 ns) exceed a
+       flip-flop's clock-to-output delay.
+     - Minor
+     - About 200 delay cells budgeted per partition, hold checked at both
+       corners from placement on
+     - Placed and routed timing at the slow and fast corners
+   * - R12
+     - Channels pulsing in phase put 16 hits in one bucket of 4.
+     - Minor
+     - The throughput run staggers channel ``c`` to cycles ``c + 65k``, and
+       the four-per-tick limit is specified
+     - ``part:calendar`` (five hits in one tick, the fifth counted),
+       ``top:workload``
