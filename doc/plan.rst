@@ -109,9 +109,11 @@ which is at most 15 cycles when all 16 channels end a pulse together because
 falling edges are granted first, and the TDC's delivery delay of the falling
 edge. The interface specification states this bound.
 
-The drain passes an empty bucket in one cycle and reads one entry per cycle.
-At the rated load about 2.5% of buckets hold two to four hits, so the drain
-falls behind the due time by a few ticks at most. Lateness is judged against
+The drain reads one entry per cycle and passes up to two empty buckets per
+cycle. At the rated load about 2.5% of buckets hold two to four hits, so the
+drain falls behind the due time by a few ticks at most and then catches up.
+A drain that passed only one empty bucket per cycle could never win back
+such a lag. Lateness is judged against
 the drain pointer, not the due time, so a drain that lags delays hits
 without losing them.
 
