@@ -1,0 +1,104 @@
+# ==========================================================================
+# targets.mk
+# Stamps and targets of the top level
+# ==========================================================================
+
+TOP         := build/hb_top
+TOP_CONFIG  := flow/hb_top/config.mk
+TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/hb_top/base
+TOP_SOURCES ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) rtl/part/hb_part.sv
+
+TOP_SDC_FUNC  := constraints/hb_top_func.sdc
+TOP_SDC_SHIFT := constraints/hb_top_shift.sdc
+TOP_SDC_MODES := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+TOP_SDC_ALL    = $(wildcard constraints/hb_top_*.sdc)
+
+# The partition's hand-off views. Another abstract can stand in for them by
+# PART_VIEWS=DIR on the command line.
+PART_VIEWS ?= build/hb_part/views
+PART_VIEW_FILES = $(PART_VIEWS)/hb_part.lef \
+	$(PART_VIEWS)/hb_part_slow.lib $(PART_VIEWS)/hb_part_typ.lib $(PART_VIEWS)/hb_part_fast.lib
+
+TOP_MEMORY    := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SLOW_LIBS  = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(PART_VIEWS)/hb_part_slow.lib
+TOP_TYP_LIBS   = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib $(PART_VIEWS)/hb_part_typ.lib
+TOP_FAST_LIBS  = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(PART_VIEWS)/hb_part_fast.lib
+TOP_LEFS       = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_DIR)/lef/$(TOP_MEMORY).lef $(PART_VIEWS)/hb_part.lef
+
+# Database of each stage in the stock flow's results
+TOP_STAGE_floorplan := 2_floorplan
+TOP_STAGE_place     := 3_place
+TOP_STAGE_cts       := 4_cts
+TOP_STAGE_grt       := 5_1_grt
+TOP_STAGE_route     := 5_route
+TOP_STAGE_final     := 6_final
+
+TOP_CORES ?= 4
+
+include tools/flow_top.mk
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top \
+	report-top picture-top clean-top
+
+# --------------------------------------------------------------------------
+# Content stamps of the top stages
+# --------------------------------------------------------------------------
+
+$(TOP)/synth/sources.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(TOP_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis reads the partition's slow view from the build folder once it
+# exists, so its presence and content count.
+$(TOP)/stamp/synth.sha: $(KIT_DIR)/done $(TOP)/synth/sources.f FORCE
+	@flow/common/stamp.sh $@ build/stamp/kit.sha $(TOP)/synth/sources.f $(TOP_SOURCES) \
+		tools/synth.tcl $(TOP_SDC_ALL) $(wildcard build/hb_part/views/hb_part_slow.lib)
+
+$(TOP)/stamp/floorplan.sha: $(TOP)/synth/hb_top.v FORCE
+	@flow/common/stamp.sh $@ $(TOP)/synth/hb_top.v $(TOP_CONFIG) $(TOP_SDC_ALL) $(PART_VIEW_FILES) \
+		flow/hb_top/tracks.tcl flow/hb_top/route.tcl flow/hb_top/floorplan.tcl flow/hb_top/pins.tcl \
+		flow/common/scan_swap.tcl flow/hb_top/post_floorplan.tcl flow/hb_top/pdn.tcl flow/hb_top/pdn_partitions.tcl
+
+$(TOP)/stamp/place.sha: $(TOP)/floorplan.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/hb_top/scan_stitch.tcl
+
+$(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/hb_top/cts.tcl
+
+$(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha
+
+$(TOP)/stamp/route.sha: $(TOP)/grt.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha
+
+$(TOP)/stamp/final.sha: $(TOP)/route.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/route.sha
+
+# --------------------------------------------------------------------------
+# Top targets
+# --------------------------------------------------------------------------
+
+synth-top: $(TOP)/synth/hb_top.v
+floorplan-top: $(TOP)/floorplan.def
+place-top: $(TOP)/place.def
+cts-top: $(TOP)/cts.def
+grt-top: $(TOP)/grt.def
+route-top: $(TOP)/route.def
+gds-top: $(TOP)/final.def
+
+# Slack and skew of a stage: make report-top STAGE=cts
+STAGE ?= place
+report-top: $(TOP)/$(STAGE).report
+
+# Picture of a stage: make picture-top STAGE=place
+picture-top: $(TOP)/$(STAGE).def
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TOP)/$(STAGE).def STAGE_PNG=$(TOP)/$(STAGE).png \
+	LEF_FILES="$(TOP_LEFS)" openroad -no_splash -exit flow/common/picture.tcl
+
+clean-top:
+	rm -rf $(TOP)
