@@ -5,6 +5,27 @@
 include = "signoff/hb_top.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/hb_top/synth/hb_top.v"
+def   = "build/hb_top/final.def"
+gds   = "build/hb_top/orfs/results/ihp-sg13g2/hb_top/base/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hb_top_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Memories and partitions
+# --------------------------------------------------------------------------
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -13,3 +34,45 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "hb_part"
+lef  = "build/hb_part/views/hb_part.lef"
+gds  = "build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.gds"
+lib  = { slow = "build/hb_part/views/hb_part_slow.lib", typical = "build/hb_part/views/hb_part_typ.lib", fast = "build/hb_part/views/hb_part_fast.lib" }
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flip-flops are swapped to scan flip-flops and stitched into chains 16 to 19 during layout"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and scan drives the resets from the pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a two-stage reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_port.apb_up", "u_apb_port.request_toggle", "u_core_registers.core_alive", "u_core_registers.core_linked", "u_core_registers.acknowledge_toggle"]
+reason = "request and acknowledge toggles and link levels of the APB crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_port.request_write", "u_apb_port.request_address", "u_apb_port.request_wdata", "u_core_registers.response_rdata"]
+reason = "request and response words held from their toggle until the other side has synchronized it"
