@@ -523,4 +523,6 @@ and holds them until ``cfg_ready`` is high for one cycle, then lowers
 calibration table word ``cfg_addr[9:0]``; ``cfg_addr[10]`` = 0 selects the
 register at byte offset ``4 * cfg_addr[9:0]`` of section 6.3. An address
 outside the map reads 0 and ignores writes, and the top answers the APB
-access with an error. A request ends within 8 cycles.
+access with an error. A request ends within 8 cycles. ``cfg_rdata`` is
+defined only at the end of a read, and ``apb_prdata`` likewise only at the
+end of an APB read.
