@@ -112,8 +112,9 @@ that a register does not define read as 0 and ignore writes.
 An access ends with ``apb_pslverr`` high, and with read data 0, when its
 address is not in the register map (section 6) or when it targets a
 ``core_clk`` register while the core domain is in reset or not yet reported
-out of reset (``STATUS.core_ready`` = 0). Writes to read-only registers are
-ignored without an error.
+out of reset (``STATUS.core_ready`` = 0). Such an access ends without waiting
+for the core domain, within 4 ``pclk`` cycles. Writes to read-only registers
+are ignored without an error.
 
 3 Reset and Clocking
 ====================
@@ -283,8 +284,9 @@ The top merges the four partitions' sorted streams into one stream in order
 of corrected leading time, one hit per cycle at most. Hits with equal times
 leave in partition order (0 first). Each stream has a 16-entry FIFO, and the
 partition's release waits while the FIFO is nearly full, so no hit is lost in
-the merge. A stall of the link therefore propagates back to the calendars,
-which drop hits as section 4.6 says once they lap.
+the merge. The merge waits only while the framer writes a header or a
+trailer. A stall of the link does not hold the merge: it fills the output
+buffer, which then drops hits as section 5.2 says.
 
 4.8 Clustering
 --------------
@@ -366,7 +368,7 @@ The APB address map is listed below. Addresses are byte addresses.
 ===============  ==================================  ==========
 Address          Contents                            Clock
 ===============  ==================================  ==========
-0x0000-0x000C    Block ID, scratch and status        pclk
+0x0000-0x0008    Block ID, scratch and status        pclk
 0x0040-0x0064    Block registers                     core_clk
 0x1000 + 0x1000p Partition ``p`` registers            core_clk
 0x1100 + 0x1000p Partition ``p`` walk table           core_clk
