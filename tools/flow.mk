@@ -87,6 +87,12 @@ $(PART)/%.checked: $(PART)/%.done
 	test $$(grep -c '^check.tcl: pass' $(PART)/$*.check.log) -eq $(words $(PART_SDC_MODES))
 	touch $@
 
+# LEF abstract with the TopMetal1 supply pins
+$(PART)/views/hb_part.lef: $(PART)/final.done
+	mkdir -p $(PART)/views
+	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_OUT=$(PART)/views \
+	$(LAYOUT_SCRIPT) flow/common/views.tcl > $(PART)/views/lef.log 2>&1 || (tail -20 $(PART)/views/lef.log; exit 1)
+
 # One timing view per corner, each in a session of its own
 $(PART)/views/hb_part_%.lib: $(PART)/final.done
 	mkdir -p $(PART)/views
