@@ -46,6 +46,12 @@ PART_STAGE_route     := 5_route
 PART_STAGE_final     := 6_final
 
 include tools/flow.mk
+include flow/hb_top/targets.mk
+include tools/sim.mk
+include scripts/checks.mk
+include scripts/timing.mk
+include tools/timing.mk
+include scripts/ci.mk
 
 .PHONY: all kit synth-part floorplan-part place-part cts-part grt-part route-part gds-part \
 	views-part ci-part picture-part clean-part FORCE
@@ -59,7 +65,7 @@ all: gds-part views-part
 kit: $(KIT_DIR)/done
 
 build/stamp/kit.sha: FORCE
-	@flow/common/stamp.sh $@ flow/kit/setup.sh -s "$(PDK_ROOT)"
+	@flow/common/stamp.sh $@ flow/kit/setup.sh -s "$(PDK_ROOT)" -s "$(FLOW_HOME)"
 
 $(KIT_DIR)/done: build/stamp/kit.sha
 	flow/kit/setup.sh $(KIT_DIR)
@@ -87,7 +93,7 @@ $(PART)/stamp/place.sha: $(PART)/floorplan.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/floorplan.sha flow/common/scan_stitch.tcl
 
 $(PART)/stamp/cts.sha: $(PART)/place.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/post_cts.tcl
+	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
 $(PART)/stamp/grt.sha: $(PART)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/cts.sha flow/common/pre_grt.tcl
@@ -109,7 +115,7 @@ cts-part: $(PART)/cts.def
 grt-part: $(PART)/grt.done
 route-part: $(PART)/route.def
 gds-part: $(PART)/final.def
-views-part: $(PART)/views/hb_part_slow.lib $(PART)/views/hb_part_typ.lib $(PART)/views/hb_part_fast.lib
+views-part: $(PART)/views/hb_part.lef $(PART)/views/hb_part_slow.lib $(PART)/views/hb_part_typ.lib $(PART)/views/hb_part_fast.lib
 
 # Placed partition: floorplan and constraint checks, then equivalence of
 # the placed netlist with the RTL

@@ -44,7 +44,8 @@ Item                                        Value
 Die                                         1,249.92 x 1,160.46 um
 Core                                        1,240.32 x 1,145.34 um
 Area outside macros and halos               800,448 um2
-Standard-cell utilization at floorplan      51.8%
+Blocked strip above the left column         35,975 um2
+Standard-cell utilization at floorplan      54.3%
 Opening between the columns                 137.6 um
 ==========================================  ======================
 
@@ -64,20 +65,37 @@ Macro                  Orient  Lower left (um)    Pins face
 =====================  ======  =================  ============================
 Queue bank 0           FS      4.80, 238.14       Up, into the pairing channel
 Queue bank 1           N       4.80, 548.10       Down, into the pairing channel
-Calendar               N       4.80, 835.38       Down, toward bank 1
+Calendar               N       4.80, 876.96       Down, toward bank 1
 Calibration table      N       827.52, 238.14     Down, into the intake band
 =====================  ======  =================  ============================
 
 The intake band is 230 um high, the pairing channel between the banks 90 um
-and the channel under the calendar 70 um. Each macro has a 4 um hard halo,
+and the channel under the calendar 110 um. Each macro has a 4 um hard halo,
 and the 16 um in front of its pin edge is held to half density so that the
 capture registers sit at the pins and still leave room for pin access.
+
+The channel under the calendar carries the calendar's pins and the sort
+write logic, and all of its wiring leaves through the opening on its right.
+At 70 um its mouth overflowed horizontally in global routing, so it is 110
+um high. The strip between the calendar's halo and the core top (52 um) is
+a placement blockage. Vertical wiring cannot cross the left column, because
+the macros block Metal2 and Metal4, so cells placed there were reached only
+through the 4.8 um between the column and the left die edge.
 
 3 Clock
 =======
 
 ``core_clk`` has a period of 9.6 ns in functional mode and 40 ns in scan
-shift. The uncertainty is 0.29 ns for setup and 0.05 ns for hold, and cell
+shift. The tree is built for the registers and clock gates alone, with a
+skew limit of 0.15 ns and at most 8 sinks a leaf. The SRAMs' clock pins are
+then joined to the nearest register leaf with room under that fanout, so
+that they see the registers' insertion delay.
+
+Timing repair keeps 0.15 ns of hold slack at the fast corner. The SRAMs'
+hold times (0.35 ns at the fast corner for the calibration table's
+``A_DIN``) make the short paths into them the closest hold paths, and
+sign-off times the fast corner with min RC, 12% below the flow's nominal
+wires. A repair margin of 0.1 ns left 1 ps at sign-off. The uncertainty is 0.29 ns for setup and 0.05 ns for hold, and cell
 and net delays are derated by 5% early and late. Every port is driven by
 ``sg13g2_buf_4`` and every output carries 10 fF.
 
@@ -129,14 +147,15 @@ top must run its own TopMetal1 straps over them at the figures below.
 Item                       Value
 =========================  =======================================
 TopMetal1 strap width      2.20 um
-TopMetal1 pitch            75.60 um, each pitch one VDD and one VSS
-VSS strap centres          18.40 um + k x 75.60 um from the left die edge
-VDD strap centres          56.20 um + k x 75.60 um from the left die edge
+TopMetal1 pitch            76.80 um, each pitch one VDD and one VSS
+VSS strap centres          18.40 um + k x 76.80 um from the left die edge
+VDD strap centres          56.80 um + k x 76.80 um from the left die edge
 Metal5 straps over SRAMs   2.00 um wide, 25.20 um pitch
 =========================  =======================================
 
-The partition's lower-left corner must therefore lie on a multiple of
-75.6 um in x in the top, or the top's offset must follow the placement.
+The pitch is a multiple of 0.96 um, so partitions set a whole number of
+pitches apart in the top stay on the Metal2 and Metal3 track grids. The
+top's strap offset follows the partitions' placement.
 The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on
 Metal4 and are joined to the Metal5 straps that cross them.
 

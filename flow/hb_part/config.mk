@@ -48,7 +48,7 @@ export HB_QUEUE_PATTERN    = *queue*
 export HB_CALENDAR_PATTERN = *calendar*
 export HB_INTAKE_HEIGHT    = 230.0
 export HB_PAIR_CHANNEL     = 90.0
-export HB_SORT_CHANNEL     = 70.0
+export HB_SORT_CHANNEL     = 110.0
 
 export MAKE_TRACKS         = flow/common/tracks.tcl
 export FASTROUTE_TCL       = flow/common/layers.tcl
@@ -71,8 +71,11 @@ export HB_SCAN_CHAINS        = 4
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The cells' fanout limit of 8 binds the tree's leaves too
+# The cells' fanout limit of 8 binds the tree's leaves too. CTS_ARGS
+# replaces the cluster size, so it is given again there.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.15
+export PRE_CTS_TCL            = flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 
@@ -80,8 +83,9 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 # Timing repair
 # --------------------------------------------------------------------------
 
-# Inputs of the SRAMs need hold margin at the fast corner
-export HOLD_SLACK_MARGIN  = 0.1
+# Inputs of the SRAMs need hold margin at the fast corner, where sign-off
+# takes min RC. A margin of 0.1 ns left 1 ps there.
+export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # --------------------------------------------------------------------------

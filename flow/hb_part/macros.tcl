@@ -125,3 +125,16 @@ foreach inst $all_macros {
     [expr {int($x1 * $dbu)}] [expr {int([lindex $zone 1] * $dbu)}]]
   $partial setMaxDensity 50.0
 }
+
+# --------------------------------------------------------------------------
+# Strip above the left column
+# --------------------------------------------------------------------------
+
+# Cells above the calendar could reach the rest only round the column's left
+# edge, through the 5 um between the macros and the die edge, where their
+# wires overflowed global routing. The strip is kept free of cells.
+set column_right [expr {[[[lindex $calendar 0] getBBox] xMax] / double($dbu) + $halo}]
+odb::dbBlockage_create $block \
+  [expr {int($core_left * $dbu)}] [expr {int(($calendar_top + $halo) * $dbu)}] \
+  [expr {int($column_right * $dbu)}] [expr {int($core_top * $dbu)}]
+puts "macros.tcl: no cells above [format %.2f [expr {$calendar_top + $halo}]] left of [format %.2f $column_right]"

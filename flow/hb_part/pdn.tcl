@@ -21,10 +21,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 
 # The TopMetal1 straps are the partition's supply pins. The top runs its own
-# TopMetal1 straps at the same pitch and offset over them.
+# TopMetal1 straps at the same pitch and offset over them. The pitch is a
+# multiple of 0.96 um so that partitions set one pitch apart stay on the
+# Metal2 and Metal3 track grids.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 -spacing 35.60
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 76.80 -offset 13.60 -spacing 36.20 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # --------------------------------------------------------------------------

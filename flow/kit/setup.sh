@@ -8,6 +8,7 @@ set -euo pipefail
 # Usage: flow/kit/setup.sh OUT_DIR
 out=${1:-build/kit}
 kit=${PDK_ROOT:?PDK_ROOT must point at the process kits}/ihp-sg13g2/libs.ref
+platform=${FLOW_HOME:?FLOW_HOME must point at the stock flow}/platforms/ihp-sg13g2
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C"
 
 # Memories of the current release used by hb_part and hb_top
@@ -31,9 +32,11 @@ done
 rm -rf "$out.tmp"
 mkdir -p "$out.tmp/lef" "$out.tmp/lib" "$out.tmp/gds" "$out.tmp/verilog"
 
-# Technology and standard cells
-cp "$kit/sg13g2_stdcell/lef/sg13g2_tech.lef" "$out.tmp/lef/"
-cp "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "$out.tmp/lef/"
+# Technology and standard cells. The LEFs are the stock platform's, which the
+# layout flow and sign-off read. The kit's own differ (TopMetal1 pitch, the
+# generated via rules), so a DEF of the flow does not read back with them.
+cp "$platform/lef/sg13g2_tech.lef" "$out.tmp/lef/"
+cp "$platform/lef/sg13g2_stdcell.lef" "$out.tmp/lef/"
 cp "$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds" "$out.tmp/gds/"
 for lib in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
   cp "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$lib.lib" "$out.tmp/lib/"
