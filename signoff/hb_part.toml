@@ -2,7 +2,7 @@
 # hb_part.toml
 # Sign-off configuration of the partition
 # ==========================================================================
-include = "signoff/hb_part.limits.toml"
+include = ["signoff/hb_part.limits.toml", "signoff/hb_part.feed.toml"]
 design  = "designs/hb_part.json"
 
 [files]
@@ -21,6 +21,28 @@ sdc  = ["constraints/hb_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/hb_part_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets, derived from the block's in the budget document
+# --------------------------------------------------------------------------
+
+# Scan shift first, since the first entry that matches a port binds.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+against   = "mean"
 
 # --------------------------------------------------------------------------
 # Memories
