@@ -213,16 +213,25 @@ finds 64 edges queued is dropped and counted in ``COUNT_QUEUE_FULL``.
 
 A new edge of the other polarity is compared with the queue's head (the oldest
 queued edge). Let ``d`` be the signed difference, falling time minus rising
-time, of the two stamps. The outcomes are listed below.
+time, of the two stamps. When ``0 <= d < 104`` ticks the two edges form a
+hit: the head is removed and the new edge is used. Otherwise the pair is
+impossible, and the earlier of the two edges is discarded and counted, while
+the later one is kept. The outcomes are listed below.
 
 ==========================  ====================  ====================================================
 Case                        Queue holds           Outcome
 ==========================  ====================  ====================================================
 0 <= d < 104 ticks          either                A hit: the head is removed, the new edge is used
-d >= 104 ticks              either                Over-width: head removed, new edge dropped, ``COUNT_OVER_WIDTH`` + 1
-d < 0                       rising edges          The new falling edge is an orphan: dropped, ``COUNT_ORPHAN`` + 1
+d >= 104 ticks              rising edges          Over-width: the head is removed, ``COUNT_OVER_WIDTH`` + 1, and the new falling edge is decided again against the next head (or appended)
+d >= 104 ticks              falling edges         Over-width: the new rising edge is dropped, ``COUNT_OVER_WIDTH`` + 1, and the head stays
+d < 0                       rising edges          The new falling edge is an orphan: dropped, ``COUNT_ORPHAN`` + 1, and the head stays
 d < 0                       falling edges         The head is an orphan: removed, ``COUNT_ORPHAN`` + 1, and the new rising edge is decided again against the next head (or appended)
 ==========================  ====================  ====================================================
+
+A lost edge or a stray edge after a reset therefore costs one hit and is
+counted once, and pairing recovers with the next pulse. A pulse of 104 ticks
+or more is counted as over-width, and its falling edge is then normally
+counted as an orphan when the channel's next rising edge arrives.
 
 A hit's leading time ``L`` is the rising edge's stamp, its trailing time
 ``T`` the falling edge's, and its width ``W = T - L`` in fine units. A hit is
