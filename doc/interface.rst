@@ -66,7 +66,8 @@ scan_out           out    20       --          Scan chain outputs
 ``scan_in[15:0]`` and ``scan_out[15:0]`` carry the 16 partition chains
 (partition ``p`` uses bits ``4p+3:4p``), bits 16 to 18 the top's three
 ``core_clk`` chains and bit 19 its ``pclk`` chain. Chains are stitched during
-layout. In the RTL the scan outputs are driven low.
+layout. In functional mode the scan outputs carry the last flip-flop of each
+chain and have no defined value, so nothing may depend on them.
 
 2.2 Edge ports
 --------------
@@ -491,7 +492,7 @@ cfg_ready      out    1      One-cycle pulse that ends the request
 scan_en        in     1      Scan shift enable
 test_mode      in     1      Test mode
 scan_in        in     4      Scan chain inputs
-scan_out       out    4      Scan chain outputs (low in the RTL)
+scan_out       out    4      Scan chain outputs, undefined in functional mode
 =============  =====  =====  ===========================================================
 
 7.2 Time sync
