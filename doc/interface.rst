@@ -244,7 +244,7 @@ Pileup hits are kept.
 4.5 Walk correction
 -------------------
 
-The walk table has ``WALK_SEGMENTS`` segments (32 in this design; the RTL
+The walk table has ``WALK_SEGMENTS`` segments (16 in this design; the RTL
 accepts 16, 32 or 64). Each segment ``s`` holds a signed 16-bit offset and a
 signed 12-bit slope, both in fine units, reset to 0. With ``k =
 log2(WALK_SEGMENTS)``, the segment of a width ``W`` is ``W[18:19-k]`` and its

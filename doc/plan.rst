@@ -35,7 +35,7 @@ Levels                      ``hb_top``, ``hb_part`` (``u_part0`` to ``u_part3``)
 Clocks                      ``core_clk`` (9.6 ns), ``pclk`` (40 ns)
 Resets                      ``core_rst_n``, ``presetn``
 Modes                       ``func``, ``shift``
-Sizing parameter            ``WALK_SEGMENTS`` (32; 16 to 64 accepted)
+Sizing parameter            ``WALK_SEGMENTS`` (16; 16 to 64 accepted)
 ==========================  ===========================================
 
 2 Partition
