@@ -7,7 +7,7 @@
 # from its do- target.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP)/orfs \
-	OPENROAD_EXE=$(LAYOUT_TOOL) PART_VIEWS=$(PART_VIEWS) NUM_CORES=$(TOP_CORES)
+	OPENROAD_EXE=$(LAYOUT_TOOL) PART_VIEWS=$(PART_VIEWS) PART_GDS=$(PART_GDS) NUM_CORES=$(TOP_CORES)
 
 # --------------------------------------------------------------------------
 # Synthesis, with hb_part as a black box
@@ -27,7 +27,7 @@ $(TOP)/synth/hb_top.v: $(TOP)/stamp/synth.sha
 $(TOP)/floorplan.done: $(TOP)/stamp/floorplan.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP)/synth/hb_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC_FUNC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SDC_LAYOUT) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	touch $@
 
