@@ -95,8 +95,12 @@ partitions' edges.
 5 Pins
 ======
 
-Every pin lies inside the die with one end on its edge, 0.2 um wide and
-1.0 um long. The pin groups are listed below.
+Every pin is 0.2 um wide and 1.0 um long, and lies inside the die on a
+track of its layer. Pins on the bounding box have one end on its edge. The
+router takes the notch as an obstruction, so a pin that ends on a notch
+edge shorts to it, and the notch pins end 0.24 um inside the outline, more
+than the 0.21 um spacing of Metal3 and Metal4. The pin groups are listed
+below.
 
 ====================================  ==================  ================  ==================================================
 Ports                                 Edge                Layer             Position
@@ -105,9 +109,9 @@ Channels 16 to 63                     Bottom              As the partition  Unde
 Channels 0 to 15                      Bottom              Metal2, Metal4    x = 2.40 to 147.36, layers alternate
 ``frame_sync``, resets, ``scan_*``    Left, at the band   Metal3            From y = 1,206.66 upward, 1.68 um apart
 ``pclk``, ``presetn``, ``apb_*``      Left, at the band   Metal3            Above the scan ports, up to y = 1,425.06
-``hit_valid``, ``hit_data``,          Notch, vertical     Metal3            From y = 1,474.62 upward, 2.52 um apart
-``hit_ready``
-``core_clk``                          Notch, horizontal   Metal4            x = 2,084.64
+``hit_valid``, ``hit_data``,          Notch, vertical     Metal3            From y = 1,474.62 upward, 2.52 um apart,
+``hit_ready``                                                               x = 2,078.60 to 2,079.60
+``core_clk``                          Notch, horizontal   Metal4            x = 2,084.64, y = 1,469.18 to 1,470.18
 ====================================  ==================  ================  ==================================================
 
 Each channel's ports are in the order ``edge_valid[c]`` then
@@ -141,6 +145,11 @@ The top is fed where the chip's TopMetal2 straps cross these straps, at
 x = 14.56 + 76.80k (VSS) and 52.96 + 76.80k (VDD), and at the chip's
 TopMetal2 pitch in y. Sign-off takes these crossings as its feed points.
 
+Cells placed after the floorplan, such as the SRAMs' tie cells, and the
+fill cells join the grid only when they are placed. ``check_power_grid``
+therefore runs on both nets after detailed placement and again after fill,
+and stops the flow on any part that is cut off.
+
 7 Scan
 ======
 
@@ -162,3 +171,39 @@ scan_in[19] to scan_out[19]     pclk      125
 
 ``scan_in[15:0]`` and ``scan_out[15:0]`` pass straight to the partitions'
 own chains.
+
+The layout is timed with ``constraints/hb_top_layout.sdc``, which is the
+func mode with ``scan_en`` and ``test_mode`` left free. Placement, the tree
+and repair then see the shift paths between scan flops and give them the
+hold margin, and ``scan_en`` is buffered like any other net (fanout 8 at
+most). The two mode pins reach registers of both clocks, so their paths are
+bounded by the 40 ns shift period with a hold check at zero. Sign-off times
+the func and shift modes from their own files.
+
+8 Clock Tree
+============
+
+``core_clk`` enters at the inner corner. Its tree feeds the top's 4,434
+registers and clock gates, the four partitions' clock pins and the two
+SRAMs. Most registers lie in the strip and the band within about 1,000 um
+of the corner, while the partitions' pins are up to 2,200 um away. The tree
+builder counts each partition's insertion delay from its timing view
+(about 1.3 ns at slow), so the partitions' pins are reached that much
+earlier than the top's registers.
+
+The tree is built with leaves of at most 8 sinks within 60 um, and a skew
+limit of 0.45 ns, so that every register on a port path stays within the
+0.5 ns of the mean clock arrival that sign-off allows with macros. Up to
+0.3 ns of it may be spent on data paths, which the builder found did not
+pay in this layout. The builder picks its own buffer distance, and the tree
+is 8 to 18 cells deep. A set distance of 100 um, which the builder raised
+to its least of 151 um, gave a tree 19 to 31 cells deep.
+
+The SRAMs' clock pins are taken off the net before the tree is built,
+because the builder would give them a short branch of their own. After the
+tree, each SRAM's two clock pins are driven by one ``sg13g2_buf_4`` beside
+them, which is fed from the nearest ``core_clk`` leaf that drives
+flip-flops alone and has room under the fanout limit. A leaf of clock gates
+is reached early and is not taken. The SRAMs are then clocked about 0.2 ns
+after the register mean at slow.
+

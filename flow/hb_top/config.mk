@@ -10,6 +10,7 @@ export PLATFORM        = ihp-sg13g2
 TOP_SCRIPTS = flow/hb_top
 KIT_DIR   ?= build/kit
 PART_VIEWS ?= build/hb_part/views
+PART_GDS   ?= build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.gds
 TOP_NETLIST ?= build/hb_top/synth/hb_top.v
 
 # --------------------------------------------------------------------------
@@ -17,12 +18,13 @@ TOP_NETLIST ?= build/hb_top/synth/hb_top.v
 # --------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
-export SDC_FILE            = constraints/hb_top_func.sdc
+export SDC_FILE            = constraints/hb_top_layout.sdc
 export HB_TOP_SDC          = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
                          $(PART_VIEWS)/hb_part.lef
-export ADDITIONAL_GDS  = $(KIT_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+export ADDITIONAL_GDS  = $(KIT_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+                         $(PART_GDS)
 
 export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_SLOW_LIBS  = $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -62,17 +64,19 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_SCRIPTS)/check_grid.tcl
 
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The cells' fanout limit of 8 holds on the clock too
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# The cells' fanout limit of 8 holds on the clock too. CTS_ARGS replaces
+# the cluster settings, so they are given again there. Without a skew limit
+# the tree builder spends skew on timing, which the port budgets forbid.
+export CTS_ARGS               = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.45 -useful_skew 0.3
+export PRE_CTS_TCL            = flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL         = $(TOP_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts.tcl
 
 # Hold into the SRAM inputs needs the extra margin
 export HOLD_SLACK_MARGIN  = 0.1
@@ -82,4 +86,5 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 # --------------------------------------------------------------------------
 
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/check_grid.tcl

@@ -10,6 +10,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set pin_length 1.0
 set pin_width  0.2
 
+# Beyond the notch edges lies no die, which the router takes as an
+# obstruction. A pin that ends on such an edge shorts to it, so the notch
+# pins stop one Metal3 and Metal4 spacing short of the outline.
+set notch_gap 0.24
+
 # --------------------------------------------------------------------------
 # Edge ports under the bottom row
 # --------------------------------------------------------------------------
@@ -120,12 +125,12 @@ lappend link_ports hit_ready
 set link_pitch 2.52
 set y [expr {$corner_y + 10 * 0.42}]
 foreach port $link_ports {
-  place_pin -pin_name $port -layer Metal3 -location [list [expr {$corner_x - $pin_length / 2}] $y] \
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$corner_x - $notch_gap - $pin_length / 2}] $y] \
     -pin_size [list $pin_length $pin_width]
   set y [expr {$y + $link_pitch}]
 }
 
 # The clock enters on the horizontal edge of the notch beside the corner
 set clock_x [expr {round(($corner_x + 4.8) / 0.48) * 0.48}]
-place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x [expr {$corner_y - $pin_length / 2}]] \
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x [expr {$corner_y - $notch_gap - $pin_length / 2}]] \
   -pin_size [list $pin_width $pin_length]

@@ -96,7 +96,9 @@ foreach clock [lsort [dict keys $flops_by_clock]] {
 # --------------------------------------------------------------------------
 
 # The RTL reads none of these scan inputs, so they get a net and a buffer
-# beside the pin here.
+# beside the pin here. Repair after the tree once removed one of them,
+# since func times no path through it, and left the port driving a flop.
+# The port buffers are therefore kept from repair.
 proc input_net {port_name} {
   set block [ord::get_db_block]
   set term [$block findBTerm $port_name]
@@ -119,6 +121,7 @@ proc input_net {port_name} {
   set box [[lindex [$term getBPins] 0] getBBox]
   $buffer setLocation [expr {[$box xMax] + 10 * [[ord::get_db_tech] getDbUnitsPerMicron]}] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $out
 }
 
@@ -178,6 +181,7 @@ foreach chain $chains {
   [$buffer findITerm X] connect $out_net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts "scan_stitch.tcl: scan_in\[$port\] to scan_out\[$port\], [llength $flops] flops on $clock, last [$last getName]"
 }
 

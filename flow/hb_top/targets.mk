@@ -8,14 +8,16 @@ TOP_CONFIG  := flow/hb_top/config.mk
 TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/hb_top/base
 TOP_SOURCES ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv)) rtl/part/hb_part.sv
 
-TOP_SDC_FUNC  := constraints/hb_top_func.sdc
-TOP_SDC_SHIFT := constraints/hb_top_shift.sdc
-TOP_SDC_MODES := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
-TOP_SDC_ALL    = $(wildcard constraints/hb_top_*.sdc)
+TOP_SDC_LAYOUT := constraints/hb_top_layout.sdc
+TOP_SDC_FUNC   := constraints/hb_top_func.sdc
+TOP_SDC_SHIFT  := constraints/hb_top_shift.sdc
+TOP_SDC_MODES  := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+TOP_SDC_ALL     = $(wildcard constraints/hb_top_*.sdc)
 
 # The partition's hand-off views. Another abstract can stand in for them by
 # PART_VIEWS=DIR on the command line.
 PART_VIEWS ?= build/hb_part/views
+PART_GDS   ?= build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.gds
 PART_VIEW_FILES = $(PART_VIEWS)/hb_part.lef \
 	$(PART_VIEWS)/hb_part_slow.lib $(PART_VIEWS)/hb_part_typ.lib $(PART_VIEWS)/hb_part_fast.lib
 
@@ -65,19 +67,19 @@ $(TOP)/stamp/floorplan.sha: $(TOP)/synth/hb_top.v FORCE
 		flow/common/scan_swap.tcl flow/hb_top/post_floorplan.tcl flow/hb_top/pdn.tcl flow/hb_top/pdn_partitions.tcl
 
 $(TOP)/stamp/place.sha: $(TOP)/floorplan.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/hb_top/scan_stitch.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/hb_top/scan_stitch.tcl flow/hb_top/check_grid.tcl
 
 $(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/hb_top/cts.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl
 
 $(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha
 
 $(TOP)/stamp/route.sha: $(TOP)/grt.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha
+	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha flow/hb_top/check_grid.tcl
 
 $(TOP)/stamp/final.sha: $(TOP)/route.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/route.sha
+	@flow/common/stamp.sh $@ $(TOP)/stamp/route.sha $(PART_GDS)
 
 # --------------------------------------------------------------------------
 # Top targets
