@@ -99,7 +99,7 @@ $(PART)/stamp/grt.sha: $(PART)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/cts.sha flow/common/pre_grt.tcl
 
 $(PART)/stamp/route.sha: $(PART)/grt.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/grt.sha
+	@flow/common/stamp.sh $@ $(PART)/stamp/grt.sha flow/common/post_fill.tcl
 
 $(PART)/stamp/final.sha: $(PART)/route.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/route.sha

@@ -100,3 +100,4 @@ export PRE_GLOBAL_ROUTE_TCL = flow/common/pre_grt.tcl
 
 # Decap cells break rule M1.b, so fill is plain filler
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = flow/common/post_fill.tcl

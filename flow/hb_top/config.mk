@@ -87,4 +87,4 @@ export SETUP_SLACK_MARGIN = 0.0
 # --------------------------------------------------------------------------
 
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
-export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/check_grid.tcl
+export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/post_fill.tcl

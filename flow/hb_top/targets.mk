@@ -76,7 +76,7 @@ $(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha
 
 $(TOP)/stamp/route.sha: $(TOP)/grt.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha flow/hb_top/check_grid.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha flow/hb_top/check_grid.tcl flow/hb_top/post_fill.tcl flow/common/post_fill.tcl
 
 $(TOP)/stamp/final.sha: $(TOP)/route.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/route.sha $(PART_GDS)
