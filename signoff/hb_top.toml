@@ -62,6 +62,13 @@ modes  = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and scan drives the resets from the pins"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' chains, which a held-low scan_en leaves unused in functional mode"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "presetn"]
 modes  = ["func"]
@@ -76,3 +83,12 @@ reason = "request and acknowledge toggles and link levels of the APB crossing, e
 scheme = "qualified"
 from   = ["u_apb_port.request_write", "u_apb_port.request_address", "u_apb_port.request_wdata", "u_core_registers.response_rdata"]
 reason = "request and response words held from their toggle until the other side has synchronized it"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is one word, so the byte address bits are ignored as the interface specification states"

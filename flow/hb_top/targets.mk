@@ -104,3 +104,8 @@ picture-top: $(TOP)/$(STAGE).def
 
 clean-top:
 	rm -rf $(TOP)
+
+# The README's picture of the routed block
+doc/hb_top_layout.png: $(TOP)/final.def
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< STAGE_PNG=$@ PICTURE_RESOLUTION=5.0 \
+	LEF_FILES="$(TOP_LEFS)" openroad -no_splash -exit flow/common/picture.tcl
