@@ -52,6 +52,8 @@ include scripts/checks.mk
 include scripts/timing.mk
 include tools/timing.mk
 include scripts/ci.mk
+include scripts/release.mk
+include tools/views_top.mk
 
 .PHONY: all kit synth-part floorplan-part place-part cts-part grt-part route-part gds-part \
 	views-part ci-part picture-part clean-part FORCE

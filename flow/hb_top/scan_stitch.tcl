@@ -173,13 +173,16 @@ foreach chain $chains {
     set previous [$q getNet]
   }
 
-  # The last flop keeps its own readers, and a buffer carries it to the port
+  # The last flop keeps its own readers, and a buffer beside the port
+  # carries it out. Placed at the flop, the buffer drove the whole wire to
+  # the port (350 fF, over the 300 fF limit), and repair may not touch it.
   set last [lindex $flops end]
   set out_net [output_net "scan_out\[$port\]"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$port"]
   [$buffer findITerm A] connect [[$last findITerm Q] getNet]
   [$buffer findITerm X] connect $out_net
-  $buffer setLocation {*}[$last getLocation]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$pin_box xMax] + 2000}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   puts "scan_stitch.tcl: scan_in\[$port\] to scan_out\[$port\], [llength $flops] flops on $clock, last [$last getName]"

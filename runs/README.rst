@@ -1,0 +1,103 @@
+.. ==========================================================================
+.. README.rst
+.. Layout and sign-off runs of both levels
+.. ==========================================================================
+
+=================
+Hawksbill-HB Runs
+=================
+
+1 Runs Table
+============
+
+Every layout run that decided something is listed below, with its record
+where one was written. Setup is the worst slack at the slow corner and hold
+the worst at the fast corner. Figures marked (s) come from the sign-off
+command on the extracted layout, the others from the flow's own reports on
+estimated wires. Overflow is the global router's count over the adjusted
+capacity, DRC the detailed router's count, and area the level's standard
+cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 8 10 10 7 13
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``hb_part`` 00, first layout
+     - d65870f
+     - Detailed route
+     - +0.277
+     - 0
+     - +0.101
+     - 1,076
+     - 0
+     - 1,061,522
+   * - ``hb_part`` 01, technology LEF (no layout change)
+     - de7e609
+     - Detailed route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``hb_part`` 02 and 03, clock tree and congestion, hold margin 0.1
+     - de7e609
+     - Detailed route
+     - +0.554 (s)
+     - 0
+     - +0.001 (s)
+     - 6
+     - 0
+     - 1,066,181
+   * - ``hb_part`` 04, hold margin 0.15
+     - de7e609
+     - GDS
+     - +0.616 (s)
+     - 0
+     - +0.083 (s)
+     - 4
+     - 0
+     - 1,071,739
+   * - ``hb_top`` 01, first layout
+     - 5b80d71
+     - Detailed route
+     - +0.766
+     - 0
+     - +0.032
+     - 2,426
+     - 67
+     - 453,994 (cells)
+   * - ``hb_top`` 02, notch pins and clock tree
+     - see record
+     - Detailed route
+     - see record
+     - 0
+     - see record
+     - see record
+     - 0
+     - see record
+   * - ``hb_top`` 03, shift paths and GDS
+     - see record
+     - GDS
+     - +1.099 (s)
+     - 0
+     - +0.038 (s)
+     - 2,622
+     - 0
+     - 455,979 (cells)
+
+2 Records
+=========
+
+The records are the files ``hb_part_NN_*.rst`` and ``hb_top_NN_*.rst`` in
+this folder. Each gives the cause seen in the reports, the fix, the figures
+before and after, and what was not checked.
