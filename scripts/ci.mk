@@ -51,16 +51,16 @@ check-floorplan-selftest: $(PART)/place.def
 # --------------------------------------------------------------------------
 
 ci-bench-part:
-	$(SIGNOFF) run signoff/hb_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/part_bench
+	$(SIGNOFF) run signoff/hb_part.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/part_bench
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/hb_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+	$(SIGNOFF) run signoff/hb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench
 
 ci-early-part: $(PART)/place.def
-	$(SIGNOFF) run signoff/hb_part.toml --early $< --out $(CI_OUT)/part_early
+	$(SIGNOFF) run signoff/hb_part.toml --early $< -j 4 --out $(CI_OUT)/part_early
 
 ci-early-top: synth-top
-	$(SIGNOFF) run signoff/hb_top.toml --early build/hb_top/synth/hb_top.v --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/hb_top.toml --early build/hb_top/synth/hb_top.v -j 4 --out $(CI_OUT)/top_early
 
 # --------------------------------------------------------------------------
 # All steps, counted
