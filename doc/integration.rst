@@ -38,7 +38,9 @@ driver is not counted twice. The corners are slow (1.08 V, 125 C), typical
 The outline is an L with the notch in the upper-right quarter. The die
 polygon, the partitions' places and every pin position are given in the
 floorplan document (``doc/floorplan.rst``). Signals use Metal1 to Metal5,
-and no signal shape lies on TopMetal1 or TopMetal2. The notch holds no
+and no signal shape lies on TopMetal1 or TopMetal2. The LEF abstract
+obstructs Metal1 to TopMetal1 over the L outline only, so the notch and
+TopMetal2 stay free for the chip. The notch holds no
 shape of the block on any layer, so the serializer and its reference block
 may use every layer there, TopMetal2 included.
 
@@ -105,6 +107,12 @@ Ports                              Budget                   Clock
 Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF in these
 figures. The edge ports have no backpressure, and the TDC row must stand
 next to the bottom edge to meet the 3.8 ns.
+
+The delivered constraints count the port delays from the mean clock arrival
+through the procedure ``at_mean_arrival``, which they source from the
+sign-off installation (``/opt/signoff/sdc.tcl``). A chip-level flow without
+it must replace those lines by ``-clock core_clk`` (or ``pclk``) and add the
+block's mean insertion delay, given in the README, to each budget.
 
 6 Test
 ======
