@@ -67,6 +67,15 @@ cells and macros.
      - 4
      - 0
      - 1,071,739
+   * - ``hb_part`` 05, sign-off (fill fix, frozen RTL)
+     - fb69529
+     - GDS
+     - +0.470 (s)
+     - 0
+     - +0.086 (s)
+     - not read
+     - 0
+     - 467,752 (cells)
    * - ``hb_top`` 01, first layout
      - 5b80d71
      - Detailed route
@@ -94,8 +103,30 @@ cells and macros.
      - 2,622
      - 0
      - 455,979 (cells)
+   * - ``hb_top`` 04, sign-off (scan port buffers, frozen RTL)
+     - 8bada67
+     - GDS
+     - +1.715 (s)
+     - 0
+     - +0.084 (s)
+     - not read
+     - 0
+     - see record
 
-2 Records
+2 Sign-off Runs
+===============
+
+The whole sign-off runs are listed below with their verdicts.
+
+=================================  ==========  ==================================================
+Run                                Commit      Verdict
+=================================  ==========  ==================================================
+``hb_part`` first whole run        de7e609     FAIL: power, ir (workload checked scan_out), drc (2)
+``hb_part`` with ``--record``      fb69529     SIGNOFF PASS, 29 checks passed
+``hb_top`` with ``--record``       8bada67     all finished checks pass; DRC not finished
+=================================  ==========  ==================================================
+
+3 Records
 =========
 
 The records are the files ``hb_part_NN_*.rst`` and ``hb_top_NN_*.rst`` in

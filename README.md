@@ -16,13 +16,46 @@ logic in the strip at the inner corner (`make doc/hb_top_layout.png`).
 
 ## Status
 
-The design is **not signed off yet**. The table below gives each target
-against its measured figure and names the run and commit it comes from. Open
-items and their figures stand in `signoff/pending`.
+The partition is signed off: `signoff run signoff/hb_part.toml` ended
+**SIGNOFF PASS hb_part** on the layout of commit fb69529 (RTL frozen at
+commit 4cf4729). The block's sign-off is given below with its run. The
+table gives each target against its measured figure and names the run it
+comes from; `runs/README.rst` keeps every run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 9.6 ns | see table notes | |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | `build/signoff/hb_part`, fb69529 |
+| Sign-off, block | SIGNOFF PASS | all checks run so far pass; DRC not finished | `build/signoff/hb_top`, 8bada67 |
+| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.470 ns, block +1.715 ns | sign-off runs above |
+| Hold, fast corner | slack >= 0 | partition +0.086 ns, block +0.084 ns | sign-off runs above |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.47 ns setup, block +7.689 ns | sign-off runs above |
+| Flat timing across the hierarchy | slack >= 0 | func +0.481 ns setup, +0.066 ns hold; shift +7.629, +0.066 | `make check-flat-timing`, 8bada67 |
+| Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
+| Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
+| Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
+| Loss with random arrivals at the same rate | counted | 0 hits lost of those offered (0 ppm) | block bench `random_load` |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.09%, block 0.05% | sign-off runs above |
+| Partition size | about 17,000 cells (est.) | 17,465 synthesized, 25,206 placed | partition sign-off |
+| Top size | about 14,500 cells (est.) | 14,374 synthesized | `make synth-top`, 8bada67 |
+| Channels between partitions | <= 100 um | 55.68 um | `make check-floorplan-top` |
+| Partition utilization at placement | starts at 52% | 56.0% of the area outside macros and halos | `make check-floorplan-part` |
+| Clock skew, partition registers across the hierarchy | port registers within 0.5 ns of the mean | 0.075 ns worst (u_part0) | `make check-clocks` |
+| Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,134, 1,477, 1,477, 1,476, 125 (pclk) | `make check-scan-top` |
+| Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
+| Coverage, lines and branches | >= 90% | partition 100%, 99.3%; block passes | sign-off runs above |
+| Mutants caught, all and control | >= 85%, >= 70% | partition 93.3%, 70.0%; block 86.7%, 80.0% | sign-off runs above |
+
+The cell estimates are met by the logic alone. The placed partition holds
+about 8,000 more cells than synthesis: hold buffers into the SRAMs (the
+macros' address hold times exceed a flip-flop's clock-to-output delay),
+the clock tree, port buffers, antenna diodes and tie cells.
+`WALK_SEGMENTS` is set to 16, the smallest size accepted, which brings the
+placed partition nearest its estimate. Nothing was padded or cut.
+
+The RTL is frozen at commit 4cf4729. The outline is fixed: an L whose
+bounding box is 4,050 x 3,000 um with the notch above and right of
+(2,079.84, 1,470.42) um, and partitions of 1,249.92 x 1,160.46 um. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Documents
 
