@@ -5,7 +5,7 @@
 
 HANDOFF := build/handoff
 
-.PHONY: handoff views-top signoff signoff-part signoff-top own-checks
+.PHONY: handoff views-top signoff signoff-part signoff-top own-checks check-area-markers check-area-markers-selftest
 
 views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
 	$(TOP)/views/hb_top_typ.lib $(TOP)/views/hb_top_fast.lib
@@ -47,8 +47,28 @@ signoff-top: signoff-part gds-top
 own-checks: gds-top
 	scripts/ci_steps.sh check-floorplan-part check-floorplan-top check-floorplan-selftest \
 		check-scan-part check-scan-top check-scan-selftest check-four-state check-four-state-selftest \
-		check-flat-timing check-clocks check-timing-selftest
+		check-flat-timing check-clocks check-timing-selftest check-area-markers check-area-markers-selftest
 
 signoff: handoff
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
+
+# --------------------------------------------------------------------------
+# Minimum-area markers of the block's DRC, measured on the whole layout
+# --------------------------------------------------------------------------
+
+AREA_REPORTS = $(wildcard build/signoff/hb_top/drc/*.lyrdb)
+AREA_LAYOUT  = $(TOP_RESULTS)/6_final.gds
+
+check-area-markers:
+	test -n "$(AREA_REPORTS)" || (echo "no DRC report of the block"; exit 1)
+	for report in $(AREA_REPORTS); do \
+		python3 scripts/check_area_markers.py $$report $(AREA_LAYOUT) hb_top || exit 1; \
+	done
+
+# The check must fail when the minimum is raised above the polygons' area.
+check-area-markers-selftest:
+	if python3 scripts/check_area_markers.py build/signoff/hb_top/drc/extra5.lyrdb $(AREA_LAYOUT) hb_top \
+		--min-scale 1.01 > build/checks/area_selftest.log 2>&1; then \
+		echo "area check passed with a raised minimum"; exit 1; fi
+	grep -q '^FAIL  M4.d' build/checks/area_selftest.log

@@ -2,7 +2,7 @@
 # hb_top.toml
 # Sign-off configuration of the block
 # ==========================================================================
-include = "signoff/hb_top.limits.toml"
+include = ["signoff/hb_top.limits.toml", "signoff/hb_top.feed.toml"]
 design  = "design.json"
 
 [files]
