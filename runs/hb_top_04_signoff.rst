@@ -53,4 +53,28 @@ finished, as below.
    PASS  ir           2 of 2 items passed, 1606 s
    PASS  lvs          11 of 11 items passed, 2600 s
 
-The DRC deck had not finished when this record was written.
+The DRC check read the block with each partition cut down to the region
+near its edges (the partitions had passed their own DRC). The main rules
+found nothing. The extra rules found 8 markers of M4.d, all on Metal4 via
+landings of partitions 0, 1 and 3 some 3 um inside their top edges:
+
+::
+
+   M4.d  Min. Metal4 area (um2) = 0.144
+   polygon: (1124.06,1195.22;1124.06,1195.595;1124.055,1195.595;1124.055,1195.885;1124.265,1195.885;1124.265,1195.595;1124.26,1195.595;1124.26,1195.22)
+
+In the partition's own GDS the same landing is one polygon of 0.1449 um2,
+from y = 1,157.375 um in the partition (1,195.175 in the block): the cut
+that the command makes at the edge region removed its lower 0.045 um. A
+project check (``make check-area-markers``, ``scripts/check_area_markers.py``)
+measures each marker's polygon on the whole merged GDS and finds all 8 at
+0.1449 um2; with the minimum raised by 1% it fails all 8, as it must. The
+item stands in ``signoff/pending`` as a fault of the command.
+
+4 Not Checked
+=============
+
+The record run fed the IR-drop analysis over all the block's TopMetal1
+pin shapes. The feed points at the chip's TopMetal2 crossings were added
+to the configuration after it, and were run on their own
+(``build/so/top_ir_feed``). The DRC deck ran without the density rules.

@@ -17,15 +17,23 @@ logic in the strip at the inner corner (`make doc/hb_top_layout.png`).
 ## Status
 
 The partition is signed off: `signoff run signoff/hb_part.toml` ended
-**SIGNOFF PASS hb_part** on the layout of commit fb69529 (RTL frozen at
-commit 4cf4729). The block's sign-off is given below with its run. The
-table gives each target against its measured figure and names the run it
-comes from; `runs/README.rst` keeps every run.
+**SIGNOFF PASS hb_part** on the layout of commit fb69529. The block is
+**not signed off**. Its whole run (`build/signoff/hb_top`, layout of
+commit 8bada67) passed every check but DRC, where the kit's extra rules
+flag 8 Metal4 minimum-area markers on partition via landings. The sign-off
+command reads each signed-off partition cut down to the region near its
+edges, and the cut splits those polygons; measured whole on the merged GDS
+(`make check-area-markers`) each is 0.1449 um2 against the rule's 0.144.
+The item stands in `signoff/pending` as a fault of the command. The RTL is
+frozen at commit 4cf4729.
+
+The table below gives each target against its measured figure and names
+the run it comes from; `runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | `build/signoff/hb_part`, fb69529 |
-| Sign-off, block | SIGNOFF PASS | all checks run so far pass; DRC not finished | `build/signoff/hb_top`, 8bada67 |
+| Sign-off, block | SIGNOFF PASS | every check passes but DRC (8 M4.d markers on cut polygons, listed as a fault of the command) | `build/signoff/hb_top`, 8bada67 |
 | Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.470 ns, block +1.715 ns | sign-off runs above |
 | Hold, fast corner | slack >= 0 | partition +0.086 ns, block +0.084 ns | sign-off runs above |
 | Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.47 ns setup, block +7.689 ns | sign-off runs above |
@@ -34,7 +42,8 @@ comes from; `runs/README.rst` keeps every run.
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
 | Loss with random arrivals at the same rate | counted | 0 hits lost of those offered (0 ppm) | block bench `random_load` |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.09%, block 0.05% | sign-off runs above |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.09%, block 0.07% (fed at the chip's TopMetal2 crossings) | partition sign-off; block `build/so/top_ir_feed`, 8bada67 |
+| Power, block workload at 104 MHz | reported | 138.7 mW, of which 4 x 28.0 mW in the partitions | `build/so/top_ir_feed` |
 | Partition size | about 17,000 cells (est.) | 17,465 synthesized, 25,206 placed | partition sign-off |
 | Top size | about 14,500 cells (est.) | 14,374 synthesized | `make synth-top`, 8bada67 |
 | Channels between partitions | <= 100 um | 55.68 um | `make check-floorplan-top` |
