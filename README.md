@@ -48,6 +48,7 @@ the run it comes from; `runs/README.rst` keeps every run.
 | Top size | about 14,500 cells (est.) | 14,374 synthesized | `make synth-top`, 8bada67 |
 | Channels between partitions | <= 100 um | 55.68 um | `make check-floorplan-top` |
 | Partition utilization at placement | starts at 52% | 56.0% of the area outside macros and halos | `make check-floorplan-part` |
+| core_clk insertion delay at the block's registers | reported for integration | mean 1.97 ns slow, 0.79 ns fast; partitions' registers 1.89 to 1.98 ns slow | `make check-clocks`, 8bada67 |
 | Clock skew, partition registers across the hierarchy | port registers within 0.5 ns of the mean | 0.075 ns worst (u_part0) | `make check-clocks` |
 | Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,134, 1,477, 1,477, 1,476, 125 (pclk) | `make check-scan-top` |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
