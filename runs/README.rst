@@ -123,7 +123,7 @@ Run                                Commit      Verdict
 =================================  ==========  ==================================================
 ``hb_part`` first whole run        de7e609     FAIL: power, ir (workload checked scan_out), drc (2)
 ``hb_part`` with ``--record``      fb69529     SIGNOFF PASS, 29 checks passed
-``hb_top`` with ``--record``       8bada67     all finished checks pass; DRC not finished
+``hb_top`` with ``--record``       8bada67     unfinished: all finished checks pass; DRC: 8 M4.d (cut polygons), 2 decks still running
 =================================  ==========  ==================================================
 
 3 Records

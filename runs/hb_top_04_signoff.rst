@@ -55,7 +55,9 @@ finished, as below.
 
 The DRC check read the block with each partition cut down to the region
 near its edges (the partitions had passed their own DRC). The main rules
-found nothing. The extra rules found 8 markers of M4.d, all on Metal4 via
+found nothing, in this run and in a run of the main rules alone
+(``build/so/top_maindrc``, extra rules off). Four of the six decks of the
+extra rules finished and found 8 markers of M4.d, all on Metal4 via
 landings of partitions 0, 1 and 3 some 3 um inside their top edges:
 
 ::
@@ -78,3 +80,7 @@ The record run fed the IR-drop analysis over all the block's TopMetal1
 pin shapes. The feed points at the chip's TopMetal2 crossings were added
 to the configuration after it, and were run on their own
 (``build/so/top_ir_feed``). The DRC deck ran without the density rules.
+Two decks of the extra rules (``extra0`` and ``extra4``) were still
+running after 2 h 10 min when this record was written, so the run has no
+verdict and the ``levels``, ``goals`` and ``record`` checks were not
+reached.

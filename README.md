@@ -19,8 +19,11 @@ logic in the strip at the inner corner (`make doc/hb_top_layout.png`).
 The partition is signed off: `signoff run signoff/hb_part.toml` ended
 **SIGNOFF PASS hb_part** on the layout of commit fb69529. The block is
 **not signed off**. Its whole run (`build/signoff/hb_top`, layout of
-commit 8bada67) passed every check but DRC, where the kit's extra rules
-flag 8 Metal4 minimum-area markers on partition via landings. The sign-off
+commit 8bada67) passed every check it finished. DRC had not finished: the
+main rules passed, four of the six decks of the kit's extra rules found 8
+Metal4 minimum-area markers on partition via landings and nothing else, and
+two extra-rule decks were still running after 2 h 10 min when this was
+written, so their result is unknown. The sign-off
 command reads each signed-off partition cut down to the region near its
 edges, and the cut splits those polygons; measured whole on the merged GDS
 (`make check-area-markers`) each is 0.1449 um2 against the rule's 0.144.
@@ -33,7 +36,7 @@ the run it comes from; `runs/README.rst` keeps every run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | `build/signoff/hb_part`, fb69529 |
-| Sign-off, block | SIGNOFF PASS | every check passes but DRC (8 M4.d markers on cut polygons, listed as a fault of the command) | `build/signoff/hb_top`, 8bada67 |
+| Sign-off, block | SIGNOFF PASS | not reached: every finished check passes; DRC unfinished (main rules pass, 8 M4.d markers on cut polygons listed as a fault of the command, two extra-rule decks still running) | `build/signoff/hb_top`, `build/so/top_maindrc`, 8bada67 |
 | Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.470 ns, block +1.715 ns | sign-off runs above |
 | Hold, fast corner | slack >= 0 | partition +0.086 ns, block +0.084 ns | sign-off runs above |
 | Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.47 ns setup, block +7.689 ns | sign-off runs above |
