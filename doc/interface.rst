@@ -171,10 +171,16 @@ time of the cycle after that sample is 0. Port time then counts up by one
 each cycle and wraps at 4096. Until this first ``frame_sync``, edges are
 ignored, and ``TIME_STATUS.synced`` reads 0.
 
+The readout system raises ``frame_sync`` only in the cycle before the TDC's
+coarse count returns to 0, so at most once every 4,096 ticks. A pulse in the
+cycle before coarse count 2048 cannot be told from one before 0, and a time
+base loaded from it after a core reset alone would stay 2,048 ticks off.
+
 Frames are 2,048 ticks long and start at port times 0 and 2048. A later
-``frame_sync`` is expected in the cycle before a frame starts (port time 2047
-or 4095). One that comes then is accepted and changes nothing. One that comes
-at any other time is ignored and counted in ``COUNT_SYNC_ERROR``.
+``frame_sync`` is expected in the cycle before port time 0 (port time 4095).
+One that comes then is accepted and changes nothing. One that comes at any
+other time, port time 2047 included, is ignored and counted in
+``COUNT_SYNC_ERROR``.
 
 4.2 Intake
 ----------
@@ -212,6 +218,15 @@ polarity, in the order they were granted. A new edge of the same polarity as
 the queue, or any edge with the queue empty, is appended. A new edge that
 finds 64 edges queued is dropped and counted in ``COUNT_QUEUE_FULL``.
 
+Each channel keeps the trailing time of its last hit. A rising edge that is
+not later than it (signed difference of 0 or less) is stale, since the
+falling edge of its pulse has already been used or lost. A stale rising edge
+is discarded and counted in ``COUNT_ORPHAN``, both when it arrives and when it
+is the head that a new falling edge meets. The trailing time is forgotten
+once port time has passed its coarse part by 1536 ticks (at most 16 cycles
+later), and the channel then has no last hit, both for this rule and for
+pileup.
+
 A new edge of the other polarity is compared with the queue's head (the oldest
 queued edge). Let ``d`` be the signed difference, falling time minus rising
 time, of the two stamps. When ``0 <= d < 104`` ticks the two edges form a
@@ -222,6 +237,8 @@ the later one is kept. The outcomes are listed below.
 ==========================  ====================  ====================================================
 Case                        Queue holds           Outcome
 ==========================  ====================  ====================================================
+New rising edge is stale    any                   Dropped, ``COUNT_ORPHAN`` + 1, and the queue is unchanged
+Head rising edge is stale   rising edges          The head is removed, ``COUNT_ORPHAN`` + 1, and the new falling edge is decided again against the next head (or appended)
 0 <= d < 104 ticks          either                A hit: the head is removed, the new edge is used
 d >= 104 ticks              rising edges          Over-width: the head is removed, ``COUNT_OVER_WIDTH`` + 1, and the new falling edge is decided again against the next head (or appended)
 d >= 104 ticks              falling edges         Over-width: the new rising edge is dropped, ``COUNT_OVER_WIDTH`` + 1, and the head stays
@@ -229,9 +246,13 @@ d < 0                       rising edges          The new falling edge is an orp
 d < 0                       falling edges         The head is an orphan: removed, ``COUNT_ORPHAN`` + 1, and the new rising edge is decided again against the next head (or appended)
 ==========================  ====================  ====================================================
 
-A lost edge or a stray edge after a reset therefore costs one hit and is
-counted once, and pairing recovers with the next pulse. A pulse of 104 ticks
-or more is counted as over-width, and its falling edge is then normally
+The stale rules are applied before ``d`` is looked at. A lost rising edge, a
+stray falling edge or a stray edge after a reset costs one hit and is counted
+once, and pairing recovers with the next pulse. A lost falling edge costs at
+most two pulses: the next falling edge is paired with the lost one's rising
+edge when they lie within 104 ticks (a hit with the wrong width), the next
+rising edge is then stale and counted, and pairing is back in step from the
+pulse after. A pulse of 104 ticks or more is counted as over-width, and its falling edge is then normally
 counted as an orphan when the channel's next rising edge arrives.
 
 A hit's leading time ``L`` is the rising edge's stamp, its trailing time
@@ -260,7 +281,11 @@ modulo 2^24. Every later stage uses the corrected leading time.
 
 Each partition writes its hits into a calendar of 128 buckets of one tick, 4
 entries each, by the coarse part ``t`` of the corrected leading time. A
-bucket becomes due at port time ``t + 128``. A drain pointer ``D`` names the
+bucket becomes due at port time ``t + 128 + PART_DELIVERY_DELAY``. The delay
+allows for TDCs that deliver one stream of edges, normally the falling
+edges, far behind the other. It must be the same in every partition, and
+should be written before the first ``frame_sync`` after a core reset. A
+change while the time base is loaded may lose hits as late or ahead. A drain pointer ``D`` names the
 next bucket to release. It passes up to two empty due buckets in one cycle,
 and reads a due bucket that holds hits one entry per cycle, so it may fall
 behind the due time and then catch up. The hits of one bucket are released in order of fine time, ties in
@@ -278,14 +303,18 @@ Bucket ``t`` already holds four hits                 ``COUNT_BUCKET_FULL``
 ==================================================  =========================
 
 Without contention a hit is written 8 cycles after its later edge is
-presented at the partition's pins, and at most 13. A hit whose write comes no
-later than port time ``t + 128`` is never late. A pulse of the largest width
+presented at the partition's pins, and at most 13. With the drain on time, a
+hit whose write comes from port time ``t + PART_DELIVERY_DELAY`` up to
+``t + 128 + PART_DELIVERY_DELAY`` is neither late nor ahead. A pulse of the largest width
 (just under 104 ticks) therefore has ``128 - 104 - 8 = 16`` cycles of slack,
 which must cover the intake wait (at most 15 cycles when all 16 channels of a
 partition end a pulse together) and the TDC's delivery delay of the falling
 edge. This is the lateness bound: with no other traffic, a falling edge of a
-pulse of width ``w`` ticks may arrive up to ``128 - 8 - w`` cycles after its
-coarse count and its hit is still kept.
+pulse of width ``w`` ticks may arrive up to ``128 + PART_DELIVERY_DELAY - 8 -
+w`` cycles after its coarse count and its hit is still kept. With a delay
+set, a hit whose later edge arrives less than ``PART_DELIVERY_DELAY - 8 - w``
+cycles after its coarse count is written too early and dropped as ahead, so
+the delay is set to the smallest delivery delay of the slower stream.
 
 4.7 Merge
 ---------
@@ -301,12 +330,14 @@ buffer, which then drops hits as section 5.2 says.
 4.8 Clustering
 --------------
 
-Each merged hit is compared with the 8 hits merged before it (since the core
-reset). It is flagged as clustered when one of them has a channel number
+Each merged hit is compared with every hit merged before it since the core
+reset. It is flagged as clustered when one of them has a channel number
 that differs by exactly 1 (across partition boundaries too, so 15 and 16 are
 adjacent, but 63 and 0 are not) and a leading time no more than
 ``CLUSTER_WINDOW`` fine units earlier. The reset value of ``CLUSTER_WINDOW``
-is 853 (2.0 ns).
+is 853 (2.0 ns). Because the window is shorter than a tick, only hits of
+the same and the previous tick can qualify, and there are at most 31 of them
+(four a tick in each partition).
 
 5 Frames
 ========
@@ -401,7 +432,7 @@ Address  Name                Type  Reset        Bits
 0x0044   CLUSTER_WINDOW      RW    853          11:0 clustering window, fine units
 0x0048   TIME_STATUS         RO    0            0 synced: the time base is loaded
 0x004C   FRAME_NUMBER        RO    0            15:0 number of the frame being built
-0x0050   COUNT_SYNC_ERROR    RO    0            15:0 ``frame_sync`` off a frame boundary
+0x0050   COUNT_SYNC_ERROR    RO    0            15:0 ``frame_sync`` off port time 4095
 0x0054   COUNT_FRAMES_SKIPPED RO   0            15:0 frames skipped
 0x0058   COUNT_OBUF_DROPPED  RO    0            15:0 hits dropped at the output buffer
 0x005C   COUNT_FRAMES_SENT   RO    0            15:0 frames whose header was written
@@ -429,6 +460,7 @@ Offset  Name                     Type  Reset  Bits
 0x020   COUNT_LATE               RO    0      15:0 hits late for their bucket
 0x024   COUNT_AHEAD              RO    0      15:0 hits for a bucket of a later lap
 0x028   COUNT_BUCKET_FULL        RO    0      15:0 fifth and later hits of one bucket
+0x02C   PART_DELIVERY_DELAY      RW    0      9:0 calendar release delay, ticks
 0x100   WALK_OFFSET[s]           RW    0      15:0 segment ``s`` offset, at 0x100 + 8s
 0x104   WALK_SLOPE[s]            RW    0      11:0 segment ``s`` slope, at 0x104 + 8s
 ======  =======================  ====  =====  ===============================================

@@ -93,6 +93,14 @@ The pairing stage reads the head of the granted channel from both banks in
 cycle 3, registers both words in cycle 4 and selects by ``channel[3]`` in
 cycle 5, so the decision still takes one cycle from registered read data.
 
+Each channel also keeps the trailing time of its last hit in flip-flops,
+which serves the pileup flag and the stale-edge rule. A rising edge that is
+not later than it belongs to a pulse already closed and is discarded, so a
+lost falling edge puts pairing out of step for one pulse at most. The
+trailing time is forgotten 1536 ticks after its coarse count, by a sweep that
+checks one channel a cycle, so it is never compared across the wrap of the
+stamps.
+
 A channel is granted again only after its previous edge has written its
 queue. The pairing decision therefore never needs a bypass, and a single busy
 channel is granted at most once every three cycles. Three or more active
@@ -101,7 +109,13 @@ channels fill every cycle.
 2.3 Calendar margin
 -------------------
 
-A bucket of leading time ``t`` is due at port time ``t + 128``. The hit of a
+A bucket of leading time ``t`` is due at port time ``t + 128 + d``, where
+``d`` is the programmed delivery delay (``PART_DELIVERY_DELAY``, 0 to 1023
+ticks). The TDCs may deliver one stream of a channel's edges far behind the
+other, and with ``d`` set to that stream's delay its hits meet their buckets
+as if it came at once. The calendar still spans 128 ticks, so the window of
+accepted write times moves with ``d`` and does not widen. The rest of this
+section takes ``d = 0``. The hit of a
 pulse of width ``w`` ticks is written ``w + 8`` cycles after its leading
 edge, so its slack is ``128 - 8 - w`` cycles. For the widest kept pulse
 (just under 104 ticks) this is 16 cycles. It must cover the intake wait,
@@ -137,6 +151,18 @@ With regular arrivals the merge FIFOs never fill. With random arrivals at the
 same mean rate, queues build, and the ready to each partition holds its
 release. Losses then move to the calendars, which count them, and to the
 output buffer, which counts them too. The trailer reports every loss.
+
+Clustering compares each hit with the 31 hits merged before it. The window
+is shorter than a tick and each partition releases at most four hits a tick,
+so no more than 31 earlier hits can lie within it, and the comparison is
+exact. Entries older than the previous tick are dropped as each hit enters,
+and the history is cleared after 256 cycles without a hit, so a stamp a
+whole wrap old is never taken for a recent one.
+
+The time base is loaded by the first ``frame_sync`` after a core reset, which
+must mark coarse count 0. Frames are half a wrap long, so a sync at coarse
+count 2048 would load the counter 2,048 ticks off. Such a pulse is counted as
+an error, and the readout system raises ``frame_sync`` only at coarse count 0.
 
 4 Floorplan
 ===========
