@@ -222,10 +222,10 @@ Each channel keeps the trailing time of its last hit. A rising edge that is
 not later than it (signed difference of 0 or less) is stale, since the
 falling edge of its pulse has already been used or lost. A stale rising edge
 is discarded and counted in ``COUNT_ORPHAN``, both when it arrives and when it
-is the head that a new falling edge meets. The trailing time is forgotten
-once port time has passed its coarse part by 1536 ticks (at most 16 cycles
-later), and the channel then has no last hit, both for this rule and for
-pileup.
+is the head that a new falling edge meets. The trailing time is kept
+while port time is at most 1536 ticks past its coarse part, and is forgotten
+by the time port time is 1553 ticks past it. The channel then has no last
+hit, both for this rule and for pileup.
 
 A new edge of the other polarity is compared with the queue's head (the oldest
 queued edge). Let ``d`` be the signed difference, falling time minus rising
@@ -292,6 +292,7 @@ behind the due time and then catch up. The hits of one bucket are released in or
 the order they were written.
 
 A hit is dropped when it cannot be written, in one of the cases below.
+Where several cases apply, the hit is counted once, in the first of them.
 
 ==================================================  =========================
 Case                                                Counter
@@ -304,7 +305,7 @@ Bucket ``t`` already holds four hits                 ``COUNT_BUCKET_FULL``
 
 Without contention a hit is written 8 cycles after its later edge is
 presented at the partition's pins, and at most 13. With the drain on time, a
-hit whose write comes from port time ``t + PART_DELIVERY_DELAY`` up to
+hit whose write comes from port time ``t + PART_DELIVERY_DELAY + 1`` up to
 ``t + 128 + PART_DELIVERY_DELAY`` is neither late nor ahead. A pulse of the largest width
 (just under 104 ticks) therefore has ``128 - 104 - 8 = 16`` cycles of slack,
 which must cover the intake wait (at most 15 cycles when all 16 channels of a
@@ -312,7 +313,7 @@ partition end a pulse together) and the TDC's delivery delay of the falling
 edge. This is the lateness bound: with no other traffic, a falling edge of a
 pulse of width ``w`` ticks may arrive up to ``128 + PART_DELIVERY_DELAY - 8 -
 w`` cycles after its coarse count and its hit is still kept. With a delay
-set, a hit whose later edge arrives less than ``PART_DELIVERY_DELAY - 8 - w``
+set, a hit whose later edge arrives less than ``PART_DELIVERY_DELAY - 7 - w``
 cycles after its coarse count is written too early and dropped as ahead, so
 the delay is set to the smallest delivery delay of the slower stream.
 
