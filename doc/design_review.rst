@@ -120,3 +120,79 @@ block testbench (``+test=NAME``).
        the four-per-tick limit is specified
      - ``part:calendar`` (five hits in one tick, the fifth counted),
        ``top:workload``
+
+2 Second Review
+===============
+
+A second reading of the plan against the requirements gave the cases below.
+Each was worked through the design as it stood, given a directed test, and
+fixed where the test failed. Cases R14 and R16 already held in the
+specification, and their tests passed on the unchanged design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A channel pulsing every 65 ticks with a width of 20 loses one falling
+       edge. The next falling edge, 85 ticks after the unmatched rising
+       edge, pairs with it, and every later pulse pairs one rising edge too
+       early, with a width of 85.
+     - Serious
+     - Each channel keeps its last trailing time. A rising edge no later
+       than it is stale and discarded, so pairing is back in step after
+       one pulse. The time is forgotten after 1536 ticks.
+     - ``part:pairing`` (lost falling edge with edges on time and 30 ticks
+       late, stale edge at the last trailing time), ``part:lateness`` (200
+       ticks late with the delay set)
+   * - R14
+     - A falling edge of a pulse ignored before the time sync, delivered 90
+       ticks late, meets a queue of later rising edges. A rule that pops the
+       head would discard every good rising edge, and the channel would
+       never pair again.
+     - Serious
+     - None needed: an impossible pair loses its earlier edge, which is the
+       new falling edge here
+     - ``part:pairing`` (falling edge of a pulse before the time sync, 90
+       ticks late)
+   * - R15
+     - Falling edges delivered 200 ticks after their rising edges reach the
+       calendar after their bucket has been drained, so every hit is lost
+       as late.
+     - Serious
+     - Programmable delivery delay (``PART_DELIVERY_DELAY``) by which the
+       calendar runs behind port time
+     - ``part:lateness`` (falling edges 200 ticks late with delays of 0 and
+       200, both ends of the accepted window)
+   * - R16
+     - A link stall over two frames fills the output buffer. If the header
+       of the second frame took the last free entry, its trailer could never
+       be written and an incomplete frame would be sent.
+     - Serious
+     - None needed: a header is written only with two entries free, so the
+       frame is skipped instead
+     - ``top:link_stall`` (ready low from early in frame 9 to after frame
+       10, the buffer full, frame 10 skipped, exact dropped counts)
+   * - R17
+     - After a core reset alone, a ``frame_sync`` at TDC coarse count 2048
+       loads the time base 2,048 ticks off, and later syncs on frame
+       boundaries never show it.
+     - Serious
+     - ``frame_sync`` marks coarse count 0 only, and a pulse at port time
+       2047 is counted as a sync error
+     - ``top:sync`` (pulses at port times 2047 and 4095),
+       ``top:core_reset`` (core reset alone while the TDC count runs on)
+   * - R18
+     - Ten hits in one tick across four partitions put eight other hits
+       between two adjacent channels 1.8 ns apart, so a history of eight
+       misses the cluster.
+     - Serious
+     - History of 31 hits, the most that two ticks can hold besides the
+       new one
+     - ``top:cluster`` (the ten-hit tick, a 31-hit window, neighbours a
+       whole wrap apart)
