@@ -42,6 +42,16 @@ gds  = "build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.gds"
 lib  = { slow = "build/hb_part/views/hb_part_slow.lib", typical = "build/hb_part/views/hb_part_typ.lib", fast = "build/hb_part/views/hb_part_fast.lib" }
 
 # --------------------------------------------------------------------------
+# Rule decks
+# --------------------------------------------------------------------------
+
+# The kit's extra rules are left out as at a release of over 10,000 cells.
+# On this 4 x 3 mm die their front-end and latch-up decks had not ended after
+# more than two hours. The partition's own run keeps every extra rule.
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

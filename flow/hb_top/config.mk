@@ -78,8 +78,9 @@ export PRE_CTS_TCL            = flow/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts.tcl
 
-# Hold into the SRAM inputs needs the extra margin
-export HOLD_SLACK_MARGIN  = 0.1
+# Hold into the SRAM inputs needs the extra margin, and timed flat with
+# the flow's own parasitics the top's scan paths read up to 0.1 ns worse
+export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # --------------------------------------------------------------------------
