@@ -114,14 +114,21 @@ sign-off installation (``/opt/signoff/sdc.tcl``). A chip-level flow without
 it must replace those lines by ``-clock core_clk`` (or ``pclk``) and add the
 block's mean insertion delay, given in the README, to each budget.
 
+The readout system must raise ``frame_sync`` only in the cycle before its
+TDCs' coarse count returns to 0, never before count 2048. After a core
+reset the first pulse loads the time base, and one at 2048 would leave it
+2,048 ticks off. Where the TDCs deliver one stream of edges late, software
+writes ``PART_DELIVERY_DELAY`` with the same value in all four partitions
+before the first ``frame_sync``.
+
 6 Test
 ======
 
 In ``test_mode`` the reset synchronizers are bypassed and every clock
 gate is held open by ``scan_en``. The block has 20 scan chains, all of one
 clock each: ``scan_in[4p+3:4p]`` to ``scan_out[4p+3:4p]`` run through
-partition ``p`` (1,134 flip-flops each), ``scan_in[18:16]`` through the
-top's ``core_clk`` registers and ``scan_in[19]`` through its ``pclk``
-registers. The chain lengths of the current layout are printed by
+partition ``p`` (1,086 or 1,087 flip-flops each), ``scan_in[18:16]``
+through the top's ``core_clk`` registers and ``scan_in[19]`` through its
+``pclk`` registers. The chain lengths of the current layout are printed by
 ``make check-scan-top``. The SRAMs' BIST ports are tied inactive, so the
 memories are tested only through their functional ports.
