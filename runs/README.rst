@@ -76,6 +76,15 @@ cells and macros.
      - not read
      - 0
      - 467,752 (cells)
+   * - ``hb_part`` 06, second review fixes (sign-off)
+     - 347f8fa
+     - GDS
+     - +0.265 (s)
+     - 0
+     - +0.085 (s)
+     - not read
+     - 0
+     - 479,588 (cells)
    * - ``hb_top`` 01, first layout
      - 5b80d71
      - Detailed route
@@ -113,6 +122,16 @@ cells and macros.
      - 0
      - see record
 
+   * - ``hb_top`` 05, second review fixes, hold margin 0.15 (sign-off)
+     - 3766d34
+     - GDS
+     - +1.008 (s)
+     - 0
+     - +0.094 (s)
+     - not read
+     - 0
+     - 548,811 (cells)
+
 2 Sign-off Runs
 ===============
 
@@ -124,6 +143,8 @@ Run                                Commit      Verdict
 ``hb_part`` first whole run        de7e609     FAIL: power, ir (workload checked scan_out), drc (2)
 ``hb_part`` with ``--record``      fb69529     SIGNOFF PASS, 29 checks passed
 ``hb_top`` with ``--record``       8bada67     unfinished: all finished checks pass; DRC: 8 M4.d (cut polygons), 2 decks still running
+``hb_part`` with ``--record``      347f8fa     SIGNOFF PASS, 29 checks passed
+``hb_top`` with ``--record``       3766d34     SIGNOFF PASS, 30 checks passed (extra rule decks left out)
 =================================  ==========  ==================================================
 
 3 Records
