@@ -5,7 +5,8 @@
 
 HANDOFF := build/handoff
 
-.PHONY: handoff views-top signoff signoff-part signoff-top own-checks check-area-markers check-area-markers-selftest
+.PHONY: handoff views-top signoff signoff-part signoff-top own-checks drc-extra-top check-area-markers \
+	check-area-markers-selftest
 
 views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
 	$(TOP)/views/hb_top_typ.lib $(TOP)/views/hb_top_fast.lib
@@ -47,17 +48,32 @@ signoff-top: signoff-part gds-top
 own-checks: gds-top
 	scripts/ci_steps.sh check-floorplan-part check-floorplan-top check-floorplan-selftest \
 		check-scan-part check-scan-top check-scan-selftest check-four-state check-four-state-selftest \
-		check-flat-timing check-clocks check-timing-selftest check-area-markers check-area-markers-selftest
+		check-flat-timing check-clocks check-timing-selftest
 
 signoff: handoff
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
 # --------------------------------------------------------------------------
-# Minimum-area markers of the block's DRC, measured on the whole layout
+# Extra rule decks of the block, and their minimum-area markers measured on
+# the whole layout
 # --------------------------------------------------------------------------
 
-AREA_REPORTS = $(wildcard build/signoff/hb_top/drc/*.lyrdb)
+# The block's sign-off leaves the extra rules out, as at a release. This run
+# of the DRC alone keeps them, from a copy of the configuration without its
+# [decks] table. Two of its decks run for hours on this die, and the markers
+# of the others can be measured as soon as their reports are written.
+EXTRA_DRC    := build/so/top_drc_extra
+EXTRA_CONFIG := build/so/hb_top_extra.toml
+
+$(EXTRA_CONFIG): signoff/hb_top.toml
+	mkdir -p $(dir $@)
+	sed -e '/^\[decks\]/d' -e '/^extra_rules *=/d' $< > $@
+
+drc-extra-top: $(EXTRA_CONFIG) gds-top
+	$(SIGNOFF) run $(EXTRA_CONFIG) --only drc -j 4 --out $(EXTRA_DRC)
+
+AREA_REPORTS = $(wildcard $(EXTRA_DRC)/drc/*.lyrdb)
 AREA_LAYOUT  = $(TOP_RESULTS)/6_final.gds
 
 check-area-markers:
@@ -68,7 +84,7 @@ check-area-markers:
 
 # The check must fail when the minimum is raised above the polygons' area.
 check-area-markers-selftest:
-	if python3 scripts/check_area_markers.py build/signoff/hb_top/drc/extra5.lyrdb $(AREA_LAYOUT) hb_top \
+	if python3 scripts/check_area_markers.py $(EXTRA_DRC)/drc/extra5.lyrdb $(AREA_LAYOUT) hb_top \
 		--min-scale 1.01 > build/checks/area_selftest.log 2>&1; then \
 		echo "area check passed with a raised minimum"; exit 1; fi
 	grep -q '^FAIL  M4.d' build/checks/area_selftest.log

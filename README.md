@@ -115,6 +115,8 @@ sign-off. `build/` holds every result and may be a link to a scratch disk.
 | `make gds-top` | Block GDS with the partitions merged |
 | `make handoff` | Hand-off views of both levels in `build/handoff/` |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
+| `make drc-extra-top` | The block's DRC with the kit's extra rules, outside sign-off (hours) |
+| `make check-area-markers` | Minimum-area markers of that run, measured on the whole GDS |
 | `make ci` | The CI steps (the test command of `.ci/run`) |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
