@@ -89,7 +89,17 @@ judges that rule.
 4 Not Checked
 =============
 
-The extra rule decks and the density rules were not judged at the block.
-A run of the extra decks alone on this layout was started
-(``build/so/top_drc_extra``); its result is given in the README where it
-finished in time. The shift-mode hold margin in flat timing is 6 ps.
+The extra rule decks and the density rules were not judged by the block's
+sign-off. A run of the DRC alone with the extra rules on this layout
+(``make drc-extra-top``, ``build/so/top_drc_extra``) found nothing in three
+extra decks and one M3.d marker in the fourth:
+
+::
+
+   M3.d  polygon: (1136.975,1196.06;1136.975,1196.26;1137.265,1196.26;1137.265,1196.06)
+   PASS  M3.d at (1136.975, 1196.060): 0.7110 um2 whole, minimum 0.1440
+
+The marker is a 0.058 um2 piece of a partition's via landing, cut where the
+command's edge region of the partition ends. Its front-end and latch-up
+decks had not ended when this was written. The shift-mode hold margin in
+flat timing is 6 ps.

@@ -23,16 +23,20 @@ signoff/hb_top.toml --record` ended **SIGNOFF PASS hb_top** (30 checks,
 `build/signoff/hb_top`, commit 3766d34), with the partitions' own run
 passing the block's `levels` check. `signoff/pending` is empty.
 
-Two parts of the kit's rule decks were not judged at the block. Its
-configuration leaves out the extra rules, as the command's release bar does
-above 10,000 cells, because their front-end and latch-up decks had not
-ended after more than two hours on this die. The partition's run keeps
-every extra rule. Four extra-rule decks run alone on the block's previous
-layout (`build/so/top_drc_pre`, layout of commit 8bada67) found nothing but 8 Metal4
-minimum-area markers on partition via landings, which the command reads cut
-at the partition's edge region. Whole, each measures 0.1449 um2 against the
-rule's 0.144 (`scripts/check_area_markers.py`). The density rules were not
-run at either level, since no metal fill is drawn.
+The block's sign-off leaves out the kit's extra rule decks, as the
+command's release bar does above 10,000 cells, because their front-end and
+latch-up decks had not ended after more than two hours on this die. The
+partition's run keeps every extra rule. The other four extra decks were run
+alone on the final block (`make drc-extra-top`, `build/so/top_drc_extra`,
+commit 3766d34). Three found nothing, and one found a single Metal3
+minimum-area marker (M3.d) on a partition via landing 2 um inside the
+partition's top edge. The command reads each signed-off partition cut down
+to its edge region, and the marker's polygon of 0.058 um2 is such a cut
+piece: whole, it measures 0.711 um2 against the rule's 0.144
+(`make check-area-markers`). The previous layout showed 8 such M4.d markers
+(0.1449 um2 whole). The front-end and latch-up decks had not ended when
+this was written. The density rules were not run at either level, since no
+metal fill is drawn.
 
 The RTL was frozen at commit 4cf4729 and changed once since, at commit
 32648a6, for four cases of a second review that failing tests showed
