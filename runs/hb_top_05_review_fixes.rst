@@ -101,5 +101,5 @@ extra decks and one M3.d marker in the fourth:
 
 The marker is a 0.058 um2 piece of a partition's via landing, cut where the
 command's edge region of the partition ends. Its front-end and latch-up
-decks had not ended when this was written. The shift-mode hold margin in
+decks had not ended after 2 h 40 min, when this was written. The shift-mode hold margin in
 flat timing is 6 ps.

@@ -34,8 +34,8 @@ partition's top edge. The command reads each signed-off partition cut down
 to its edge region, and the marker's polygon of 0.058 um2 is such a cut
 piece: whole, it measures 0.711 um2 against the rule's 0.144
 (`make check-area-markers`). The previous layout showed 8 such M4.d markers
-(0.1449 um2 whole). The front-end and latch-up decks had not ended when
-this was written. The density rules were not run at either level, since no
+(0.1449 um2 whole). The front-end and latch-up decks of that run had not
+ended after 2 h 40 min, when this was written. The density rules were not run at either level, since no
 metal fill is drawn.
 
 The RTL was frozen at commit 4cf4729 and changed once since, at commit
