@@ -65,6 +65,8 @@ export MAX_ROUTING_LAYER   = Metal5
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+# Four chains on scan bits 0 to 3; port buffers free, each scan_out
+# buffer at its chain's last flop
 export HB_SCAN_CHAINS        = 4
 
 # --------------------------------------------------------------------------

@@ -63,7 +63,12 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
-export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/common/scan_stitch.tcl
+# The partitions' chains take scan bits 15 to 0. The scan port buffers are
+# kept from repair, and each scan_out buffer stands beside its port.
+export HB_SCAN_PORTS          = core_clk {16 17 18} pclk {19}
+export HB_SCAN_PORT_BUFFERS   = kept
+export HB_SCAN_OUT_BUFFER     = port
 export POST_DETAIL_PLACE_TCL  = $(TOP_SCRIPTS)/check_grid.tcl
 
 # --------------------------------------------------------------------------

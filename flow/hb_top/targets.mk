@@ -67,7 +67,7 @@ $(TOP)/stamp/floorplan.sha: $(TOP)/synth/hb_top.v FORCE
 		flow/common/scan_swap.tcl flow/hb_top/post_floorplan.tcl flow/hb_top/pdn.tcl flow/hb_top/pdn_partitions.tcl
 
 $(TOP)/stamp/place.sha: $(TOP)/floorplan.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/hb_top/scan_stitch.tcl flow/hb_top/check_grid.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/common/scan_stitch.tcl flow/hb_top/check_grid.tcl
 
 $(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl
