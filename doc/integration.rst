@@ -118,8 +118,8 @@ The readout system must raise ``frame_sync`` only in the cycle before its
 TDCs' coarse count returns to 0, never before count 2048. After a core
 reset the first pulse loads the time base, and one at 2048 would leave it
 2,048 ticks off. Where the TDCs deliver one stream of edges late, software
-writes ``PART_DELIVERY_DELAY`` with the same value in all four partitions
-before the first ``frame_sync``.
+writes ``PART_DELIVERY_DELAY`` before the first ``frame_sync``; one write, at
+any partition's address, sets all four partitions.
 
 6 Test
 ======

@@ -283,8 +283,11 @@ Each partition writes its hits into a calendar of 128 buckets of one tick, 4
 entries each, by the coarse part ``t`` of the corrected leading time. A
 bucket becomes due at port time ``t + 128 + PART_DELIVERY_DELAY``. The delay
 allows for TDCs that deliver one stream of edges, normally the falling
-edges, far behind the other. It must be the same in every partition, and
-should be written before the first ``frame_sync`` after a core reset. A
+edges, far behind the other. In the block it is one value for all four
+partitions: a write to ``PART_DELIVERY_DELAY`` at any partition's address
+writes it in all four (section 6.3), so that the four calendars always run
+equally late and the merge keeps leading-edge order. It should be written
+before the first ``frame_sync`` after a core reset. A
 change while the time base is loaded may lose hits as late or ahead. A drain pointer ``D`` names the
 next bucket to release. It passes up to two empty due buckets in one cycle,
 and reads a due bucket that holds hits one entry per cycle, so it may fall
@@ -465,6 +468,11 @@ Offset  Name                     Type  Reset  Bits
 0x100   WALK_OFFSET[s]           RW    0      15:0 segment ``s`` offset, at 0x100 + 8s
 0x104   WALK_SLOPE[s]            RW    0      11:0 segment ``s`` slope, at 0x104 + 8s
 ======  =======================  ====  =====  ===============================================
+
+``PART_DELIVERY_DELAY`` is one register of the block seen at four
+addresses: a write at offset 0x02C of any partition writes all four
+partitions, and a read at any of them returns the common value. A partition
+alone (``hb_part``) has its own copy at 0x02C.
 
 Walk table addresses of segments ``s >= WALK_SEGMENTS`` are outside the map.
 The calibration table of partition ``p`` is the 1024 words at
