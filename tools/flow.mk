@@ -87,16 +87,21 @@ $(PART)/%.checked: $(PART)/%.done
 	test $$(grep -c '^check.tcl: pass' $(PART)/$*.check.log) -eq $(words $(PART_SDC_MODES))
 	touch $@
 
+# The views are redone when the final layout or the view script changes
+$(PART)/stamp/views.sha: $(PART)/final.done FORCE
+	@flow/common/stamp.sh $@ $(PART)/stamp/final.sha flow/common/views.tcl \
+		-s "$(TIMING_RC_slow) $(TIMING_RC_fast)" $(PART_SDC_FUNC)
+
 # LEF abstract with the TopMetal1 supply pins
-$(PART)/views/hb_part.lef: $(PART)/final.done
+$(PART)/views/hb_part.lef: $(PART)/stamp/views.sha
 	mkdir -p $(PART)/views
 	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_OUT=$(PART)/views \
 	$(LAYOUT_SCRIPT) flow/common/views.tcl > $(PART)/views/lef.log 2>&1 || (tail -20 $(PART)/views/lef.log; exit 1)
 
 # One timing view per corner, each in a session of its own
-$(PART)/views/hb_part_%.lib: $(PART)/final.done
+$(PART)/views/hb_part_%.lib: $(PART)/stamp/views.sha
 	mkdir -p $(PART)/views
-	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_LIBS="$(PART_$*_LIBS)" \
+	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_LIBS="$(PART_$*_LIBS)" VIEW_RC_SCALE=$(TIMING_RC_$*) \
 	VIEW_SDC=$(PART_SDC_FUNC) VIEW_OUT=$(PART)/views \
 	$(LAYOUT_SCRIPT) flow/common/views.tcl > $(PART)/views/$*.log 2>&1 || (tail -20 $(PART)/views/$*.log; exit 1)
 
