@@ -21,15 +21,25 @@ TIMING_LEVELS  ?= hb_part hb_top flat
 
 TIMING_TOP_NETLIST  ?= $(firstword $(wildcard build/hb_top/final.v) build/hb_top/route.v)
 TIMING_PART_NETLIST ?= build/hb_part/final.v
-TIMING_TOP_SPEF     ?= build/hb_top/orfs/results/ihp-sg13g2/hb_top/base/6_final.spef
-TIMING_PART_SPEF    ?= build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.spef
 TIMING_PART_VIEWS   ?= build/hb_part/views
 
-TIMING_SOURCES = $(TIMING_TOP_NETLIST) $(TIMING_PART_NETLIST) $(TIMING_TOP_SPEF) $(TIMING_PART_SPEF) \
+# The parasitics are those that each level's sign-off extracted and timed,
+# one file a corner (max RC at slow, min RC at fast). The flows' own
+# extraction gave 4 times less wire resistance and 4% more capacitance,
+# which left flat hold 20 to 40 ps away from sign-off's on the same paths.
+TIMING_SIGNOFF_hb_top  ?= build/signoff/hb_top
+TIMING_SIGNOFF_hb_part ?= build/signoff/hb_part
+TIMING_SPEF_NAME_slow  := slow_1p08V_125C
+TIMING_SPEF_NAME_fast  := fast_1p32V_m40C
+timing_signoff_spef = $(TIMING_SIGNOFF_$(1))/parasitics/$(TIMING_SPEF_NAME_$(2)).spef
+
+TIMING_SOURCES = $(TIMING_TOP_NETLIST) $(TIMING_PART_NETLIST) \
+	$(foreach level,hb_top hb_part,$(foreach corner,$(TIMING_CORNERS),$(call timing_signoff_spef,$(level),$(corner)))) \
 	$(foreach corner,$(TIMING_CORNERS),$(TIMING_PART_VIEWS)/hb_part_$(corner).lib)
 
-# The flows extract at nominal RC. The slow corner takes max RC and the
-# fast one min RC, as the capacitance times 1.12 and 0.88.
+# The flows extract at nominal RC. Sign-off times the slow corner with max
+# RC and the fast one with min RC, as the capacitance times 1.12 and 0.88,
+# and the partition's timing views are written so.
 TIMING_RC_slow := 1.12
 TIMING_RC_fast := 0.88
 
@@ -94,15 +104,14 @@ timing-inputs:
 	before=$$(stat -c '%n %Y %s' $(TIMING_SOURCES)) || exit 1; \
 	cp $(TIMING_TOP_NETLIST) $(TIMING_INPUTS)/hb_top.v && \
 	cp $(TIMING_PART_NETLIST) $(TIMING_INPUTS)/hb_part.v && \
-	cp $(TIMING_TOP_SPEF) $(TIMING_INPUTS)/hb_top.spef && \
-	cp $(TIMING_PART_SPEF) $(TIMING_INPUTS)/hb_part.spef && \
+	$(foreach level,hb_top hb_part,$(foreach corner,$(TIMING_CORNERS),\
+		cp $(call timing_signoff_spef,$(level),$(corner)) $(TIMING_INPUTS)/$(level)_$(corner).spef &&)) \
 	$(foreach corner,$(TIMING_CORNERS),cp $(TIMING_PART_VIEWS)/hb_part_$(corner).lib $(TIMING_INPUTS)/ &&) true || exit 1; \
 	after=$$(stat -c '%n %Y %s' $(TIMING_SOURCES)); \
 	if [ "$$before" != "$$after" ]; then echo "timing-inputs: a layout changed while it was copied, run again"; exit 1; fi; \
 	for level in hb_top hb_part; do \
-		grep -q '^\*C_UNIT 1 PF' $(TIMING_INPUTS)/$$level.spef || { echo "timing-inputs: $$level.spef is not in 1 PF"; exit 1; }; \
-		$(foreach corner,$(TIMING_CORNERS),sed '1,40s/^\*C_UNIT 1 PF/*C_UNIT $(TIMING_RC_$(corner)) PF/' \
-			$(TIMING_INPUTS)/$$level.spef > $(TIMING_INPUTS)/$${level}_$(corner).spef;) \
+		$(foreach corner,$(TIMING_CORNERS),grep -q '^\*C_UNIT $(TIMING_RC_$(corner)) PF' $(TIMING_INPUTS)/$${level}_$(corner).spef || \
+			{ echo "timing-inputs: $${level}_$(corner).spef is not at $(TIMING_RC_$(corner)) times nominal capacitance"; exit 1; };) \
 	done; \
 	ls -l --time-style='+%Y-%m-%d %H:%M:%S' $(TIMING_SOURCES) | awk '{print $$6, $$7, $$8}' > $(TIMING_INPUTS)/sources.txt; \
 	cp $(TIMING_INPUTS)/sources.txt $(CHECKS)/timing_sources.txt; \
