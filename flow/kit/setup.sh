@@ -32,14 +32,16 @@ done
 rm -rf "$out.tmp"
 mkdir -p "$out.tmp/lef" "$out.tmp/lib" "$out.tmp/gds" "$out.tmp/verilog"
 
-# Technology and standard cells. The LEFs are the stock platform's, which the
-# layout flow and sign-off read. The kit's own differ (TopMetal1 pitch, the
-# generated via rules), so a DEF of the flow does not read back with them.
+# Technology and standard cells. The LEFs and Liberty are the stock
+# platform's, which the layout flow and sign-off read. The kit's own LEFs
+# differ (TopMetal1 pitch, the generated via rules), so a DEF of the flow
+# does not read back with them, and its later Liberty release (0.1.4 against
+# 0.1.3) timed the block's inputs up to 0.4 ns apart from sign-off.
 cp "$platform/lef/sg13g2_tech.lef" "$out.tmp/lef/"
 cp "$platform/lef/sg13g2_stdcell.lef" "$out.tmp/lef/"
 cp "$kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds" "$out.tmp/gds/"
 for lib in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
-  cp "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$lib.lib" "$out.tmp/lib/"
+  cp "$platform/lib/sg13g2_stdcell_$lib.lib" "$out.tmp/lib/"
 done
 
 # Memory macros
