@@ -37,6 +37,11 @@ PART_slow_LIBS := $(PART_SLOW_LIBS)
 PART_typ_LIBS  := $(PART_TYP_LIBS)
 PART_fast_LIBS := $(PART_FAST_LIBS)
 
+# Sign-off's names of the corners, and of its parasitics at each
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
 # Database of each stage in the stock flow's results
 PART_STAGE_floorplan := 2_floorplan
 PART_STAGE_place     := 3_place
@@ -105,6 +110,18 @@ $(PART)/stamp/route.sha: $(PART)/grt.done FORCE
 
 $(PART)/stamp/final.sha: $(PART)/route.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/route.sha
+
+# --------------------------------------------------------------------------
+# Parasitics of the final layout
+# --------------------------------------------------------------------------
+
+# The timing views and flat timing take the parasitics that sign-off
+# extracts, one SPEF a corner, from a run of that check alone.
+$(PART)/extraction.done: $(PART)/final.done
+	$(SIGNOFF) run signoff/hb_part.toml --only parasitics -j 4 --out $(PART)/extraction \
+		> $(PART)/extraction.log 2>&1 || (tail -5 $(PART)/extraction.log; exit 1)
+	$(foreach corner,slow typ fast,test -s $(PART)/extraction/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&) true
+	touch $@
 
 # --------------------------------------------------------------------------
 # Partition targets

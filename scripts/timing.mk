@@ -23,23 +23,20 @@ TIMING_TOP_NETLIST  ?= $(firstword $(wildcard build/hb_top/final.v) build/hb_top
 TIMING_PART_NETLIST ?= build/hb_part/final.v
 TIMING_PART_VIEWS   ?= build/hb_part/views
 
-# The parasitics are those that each level's sign-off extracted and timed,
-# one file a corner (max RC at slow, min RC at fast). The flows' own
-# extraction gave 4 times less wire resistance and 4% more capacitance,
-# which left flat hold 20 to 40 ps away from sign-off's on the same paths.
-TIMING_SIGNOFF_hb_top  ?= build/signoff/hb_top
-TIMING_SIGNOFF_hb_part ?= build/signoff/hb_part
-TIMING_SPEF_NAME_slow  := slow_1p08V_125C
-TIMING_SPEF_NAME_fast  := fast_1p32V_m40C
-timing_signoff_spef = $(TIMING_SIGNOFF_$(1))/parasitics/$(TIMING_SPEF_NAME_$(2)).spef
+# The parasitics are those that sign-off extracts, one file a corner (max
+# RC at slow, min RC at fast), from each level's run of that check alone.
+# The flows' own extraction gave 4 times less wire resistance and 4% more
+# capacitance, which left flat hold 20 to 40 ps away from sign-off's.
+TIMING_SIGNOFF_hb_top  ?= build/hb_top/extraction
+TIMING_SIGNOFF_hb_part ?= build/hb_part/extraction
+timing_signoff_spef = $(TIMING_SIGNOFF_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 
 TIMING_SOURCES = $(TIMING_TOP_NETLIST) $(TIMING_PART_NETLIST) \
 	$(foreach level,hb_top hb_part,$(foreach corner,$(TIMING_CORNERS),$(call timing_signoff_spef,$(level),$(corner)))) \
 	$(foreach corner,$(TIMING_CORNERS),$(TIMING_PART_VIEWS)/hb_part_$(corner).lib)
 
-# The flows extract at nominal RC. Sign-off times the slow corner with max
-# RC and the fast one with min RC, as the capacitance times 1.12 and 0.88,
-# and the partition's timing views are written so.
+# Sign-off times the slow corner with max RC and the fast one with min RC,
+# as the nominal capacitance times 1.12 and 0.88.
 TIMING_RC_slow := 1.12
 TIMING_RC_fast := 0.88
 
@@ -97,7 +94,7 @@ CLOCK_RUNS = $(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS)
 # copies taken at one moment. A source that changes during the copy stops
 # the check, and the sessions refuse a netlist that its SPEF does not fit.
 # TIMING_REUSE=1 keeps the last copies.
-timing-inputs:
+timing-inputs: $(PART)/extraction.done $(TOP)/extraction.done
 	@mkdir -p $(CHECKS)
 	@if [ "$(TIMING_REUSE)" = 1 ] && [ -f $(TIMING_INPUTS)/sources.txt ]; then exit 0; fi; \
 	rm -rf $(TIMING_INPUTS) && mkdir -p $(TIMING_INPUTS) && \

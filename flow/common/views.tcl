@@ -109,32 +109,14 @@ rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Each corner's view takes that corner's RC, as sign-off times it: the
-# nominal extraction with the capacitance scaled by VIEW_RC_SCALE (1.12 at
-# slow, 0.88 at fast). At nominal RC the fast view was slower than the
-# extracted partition, which hides hold misses at the top.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set rc_scale [expr {[info exists ::env(VIEW_RC_SCALE)] && $::env(VIEW_RC_SCALE) ne "" ? $::env(VIEW_RC_SCALE) : 1}]
-set spef $::env(VIEW_OUT)/${design}_$::env(VIEW_CORNER).spef
-write_spef $spef.nominal
-set source [open $spef.nominal]
-set target [open $spef w]
-set scaled 0
-while {[gets $source line] >= 0} {
-  if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
-    set line "*C_UNIT $rc_scale PF"
-    set scaled 1
-  }
-  puts $target $line
+# The parasitics are those that sign-off extracts and times at this corner
+# (max RC at slow, min RC at fast). Views from the layout tool's own
+# extraction, which has about 4 times less wire resistance, were up to
+# 80 ps optimistic on hold at the inputs against the extracted netlist.
+if {![file readable $::env(VIEW_SPEF)]} {
+  error "views.tcl: no parasitics $::env(VIEW_SPEF)"
 }
-close $source
-close $target
-file delete $spef.nominal
-if {!$scaled} {
-  error "views.tcl: $spef.nominal has no C_UNIT of 1 PF to scale"
-}
-read_spef $spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_OUT)/${design}_$::env(VIEW_CORNER).lib
 puts "views.tcl: $::env(VIEW_OUT)/${design}_$::env(VIEW_CORNER).lib"

@@ -82,6 +82,16 @@ $(TOP)/stamp/final.sha: $(TOP)/route.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/route.sha $(PART_GDS)
 
 # --------------------------------------------------------------------------
+# Parasitics of the final layout, as sign-off extracts them
+# --------------------------------------------------------------------------
+
+$(TOP)/extraction.done: $(TOP)/final.done
+	$(SIGNOFF) run signoff/hb_top.toml --only parasitics -j 4 --out $(TOP)/extraction \
+		> $(TOP)/extraction.log 2>&1 || (tail -5 $(TOP)/extraction.log; exit 1)
+	$(foreach corner,slow typ fast,test -s $(TOP)/extraction/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&) true
+	touch $@
+
+# --------------------------------------------------------------------------
 # Top targets
 # --------------------------------------------------------------------------
 
