@@ -88,9 +88,8 @@ $(PART)/%.checked: $(PART)/%.done
 	touch $@
 
 # The views are redone when the final layout or the view script changes
-$(PART)/stamp/views.sha: $(PART)/final.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/final.sha flow/common/views.tcl \
-		-s "$(TIMING_RC_slow) $(TIMING_RC_fast)" $(PART_SDC_FUNC)
+$(PART)/stamp/views.sha: $(PART)/extraction.done FORCE
+	@flow/common/stamp.sh $@ $(PART)/stamp/final.sha flow/common/views.tcl $(PART_SDC_ALL)
 
 # LEF abstract with the TopMetal1 supply pins
 $(PART)/views/hb_part.lef: $(PART)/stamp/views.sha
@@ -101,7 +100,8 @@ $(PART)/views/hb_part.lef: $(PART)/stamp/views.sha
 # One timing view per corner, each in a session of its own
 $(PART)/views/hb_part_%.lib: $(PART)/stamp/views.sha
 	mkdir -p $(PART)/views
-	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_LIBS="$(PART_$*_LIBS)" VIEW_RC_SCALE=$(TIMING_RC_$*) \
+	STAGE_DB=$(PART_RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_LIBS="$(PART_$*_LIBS)" \
+	VIEW_SPEF=$(PART)/extraction/parasitics/$(SIGNOFF_CORNER_$*).spef \
 	VIEW_SDC=$(PART_SDC_FUNC) VIEW_OUT=$(PART)/views \
 	$(LAYOUT_SCRIPT) flow/common/views.tcl > $(PART)/views/$*.log 2>&1 || (tail -20 $(PART)/views/$*.log; exit 1)
 

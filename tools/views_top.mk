@@ -8,9 +8,8 @@ TOP_typ_LIBS  = $(TOP_TYP_LIBS)
 TOP_fast_LIBS = $(TOP_FAST_LIBS)
 
 # The views are redone when the final layout or the view script changes
-$(TOP)/stamp/views.sha: $(TOP)/final.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/final.sha flow/common/views.tcl \
-		-s "$(TIMING_RC_slow) $(TIMING_RC_fast)" $(TOP_SDC_FUNC)
+$(TOP)/stamp/views.sha: $(TOP)/extraction.done FORCE
+	@flow/common/stamp.sh $@ $(TOP)/stamp/final.sha flow/common/views.tcl $(TOP_SDC_ALL)
 
 # LEF abstract of the block
 $(TOP)/views/hb_top.lef: $(TOP)/stamp/views.sha
@@ -22,6 +21,6 @@ $(TOP)/views/hb_top.lef: $(TOP)/stamp/views.sha
 $(TOP)/views/hb_top_%.lib: $(TOP)/stamp/views.sha
 	mkdir -p $(TOP)/views
 	STAGE_DB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$* VIEW_LIBS="$(TOP_$*_LIBS)" VIEW_DESIGN=hb_top \
-	VIEW_RC_SCALE=$(TIMING_RC_$*) \
+	VIEW_SPEF=$(TOP)/extraction/parasitics/$(SIGNOFF_CORNER_$*).spef \
 	VIEW_SDC=constraints/hb_top_func.sdc VIEW_OUT=$(TOP)/views \
 	$(LAYOUT_SCRIPT) flow/common/views.tcl > $(TOP)/views/$*.log 2>&1 || (tail -20 $(TOP)/views/$*.log; exit 1)
