@@ -57,6 +57,7 @@ include scripts/checks.mk
 include scripts/timing.mk
 include tools/timing.mk
 include scripts/ci.mk
+include scripts/size.mk
 include scripts/release.mk
 include tools/views_top.mk
 

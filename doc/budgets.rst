@@ -167,3 +167,69 @@ channel 0 on the left. A slot holds ``edge_valid[c]`` and then
 ``edge_data[20c]`` to ``edge_data[20c+19]`` at a pitch of 3.36 um. Every
 other port lies on the top edge on Metal2, in the right third of the width,
 at a pitch of 2.40 um. Signals route on Metal2 to Metal5.
+
+7 Size at Layout
+================
+
+The floorplan check holds each outline to the utilization that sized it.
+It measures the floorplan database, which holds the netlist with its scan
+flip-flops and tie cells but none of the buffers and clock tree that later
+steps add. Every standard cell counts except fill, tap and antenna cells,
+over the core inside the die outline less each macro grown by its halo
+(4 um in the partition, 5.04 um around a partition and 10.08 um around an
+SRAM in the top). The blocked strip above the left column is not
+subtracted, so the partition's figure compares with the 52% of section 1.
+The window is 49% to 55% for the partition and 14.5% to 18% for the top,
+which an outline 2% too wide and high, or too small, leaves. The
+utilization after placement is reported but not judged.
+
+The figures of the final layouts (``make check-floorplan-part`` and
+``check-floorplan-top``, layouts of commit 21b2dda) are listed below.
+
+==========================================  ==========  ==========
+Figure                                      hb_part     hb_top
+==========================================  ==========  ==========
+Utilization at the floorplan                51.3%       16.1%
+Utilization after placement                 55.4%       17.5%
+==========================================  ==========  ==========
+
+``make cell-kinds`` counts the placed cells of each final layout by kind.
+A cell is known by its name in the synthesized netlist, its master, or the
+name that repair, the tree builder or the scan stitcher gave it, and a
+cell of no kind fails the target. A hold buffer counts for the first input
+that its fanout reaches before the next register, in the order SRAM pin,
+partition pin, register pin other than scan data, scan data pin and output
+port. The counts of the layouts of commit 21b2dda are listed below.
+
+==========================================  ==========  ==========
+Kind                                        hb_part     hb_top
+==========================================  ==========  ==========
+Cells after synthesis                       18,171      19,630
+Synthesized cells removed by repair         -1,180      -1,618
+Logic from synthesis                        12,644      12,808
+Scan flip-flops                             4,347       5,204
+Tie cells                                   896         511
+Hold buffers into SRAM pins                 210         176
+Hold buffers into scan data pins            244         1,073
+Hold buffers into other register pins       351         205
+Hold buffers into output ports              22          0
+Other repair buffers and inverters          3,844       5,893
+Gates rebuilt by repair                     397         0
+Clock tree cells                            1,100       1,919
+Port buffers                                481         1,431
+Antenna diodes                              390         434
+Placed cells, fill and macros out           24,926      29,654
+==========================================  ==========  ==========
+
+The scan flip-flops replace the synthesized ones one for one, so they add
+area (276,090 um2 in the partition against 121,015 um2 of other logic) but
+no cells. Nearly every tie cell holds an SRAM input that the design leaves
+constant (the BIST pins, bit masks and unused data bits). The largest term
+that layout adds is repair's buffers and inverters, most of them placed by
+the repair inside timing-driven global placement, which the flow logs show
+before the clock tree is built. The top's clock tree has one cell for
+every 2.7 registers because it reaches across the L to the partitions'
+clock pins and the SRAMs, and each of its input ports has its own buffer
+(1,431 in all, 1,344 of them on the edge ports). The top's hold buffers
+sit mostly between scan flip-flops, where only a clock-to-output delay
+stands against the 0.15 ns hold margin.

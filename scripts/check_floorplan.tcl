@@ -1,11 +1,7 @@
 # ==========================================================================
 # check_floorplan.tcl
-# Holds a placed level to its floorplan and scan targets
+# Holds a level to its floorplan, utilization and scan targets
 # ==========================================================================
-# openroad -exit -no_init scripts/check_floorplan.tcl
-# Environment: CHECK_LEVEL (hb_part or hb_top), CHECK_DEF, CHECK_LEFS,
-# CHECK_CONFIG (the level's layout settings), CHECK_CHAINS (expected count),
-# CHECK_HALO (macro halo, um), CHECK_UTILIZATION (lowest and highest, %).
 
 set level   $::env(CHECK_LEVEL)
 set failures 0
@@ -19,17 +15,128 @@ proc pass {message} {
   puts "PASS  $message"
 }
 
+proc note {message} {
+  puts "NOTE  $message"
+}
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # --------------------------------------------------------------------------
-# Read the layout
+# Utilization of the area outside macros and halos
 # --------------------------------------------------------------------------
+
+# Area of a rectilinear polygon inside a box, by horizontal slabs
+proc area_inside {points x0 y0 x1 y1} {
+  set edges {}
+  set ys [list $y0 $y1]
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] ax ay
+    lassign [lindex $points [expr {($i + 1) % $count}]] bx by
+    lappend ys $ay
+    if {$ax == $bx && $ay != $by} {
+      lappend edges [list $ax [expr {min($ay, $by)}] [expr {max($ay, $by)}]]
+    }
+  }
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 1} {$i < [llength $ys]} {incr i} {
+    set low  [lindex $ys [expr {$i - 1}]]
+    set high [lindex $ys $i]
+    if {$low < $y0 || $high > $y1} continue
+    set middle [expr {($low + $high) / 2.0}]
+    set crossings {}
+    foreach edge $edges {
+      lassign $edge x edge_low edge_high
+      if {$edge_low < $middle && $middle < $edge_high} {
+        lappend crossings $x
+      }
+    }
+    foreach {left right} [lsort -real $crossings] {
+      set width [expr {min($right, $x1) - max($left, $x0)}]
+      if {$width > 0} {
+        set area [expr {$area + $width * double($high - $low)}]
+      }
+    }
+  }
+  return $area
+}
+
+# Standard-cell area over the core inside the die outline, less every macro
+# grown by its halo (CHECK_HALO pairs a master pattern with a halo in um).
+# Fill, tap and antenna cells are left out.
+proc utilization {block} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [area_inside [[$block getDieAreaPolygon] getPoints] \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set macro_area 0.0
+  set cell_area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    if {[$master isBlock]} {
+      set halo ""
+      foreach {pattern size} $::env(CHECK_HALO) {
+        if {[string match $pattern [$master getName]]} {
+          set halo [expr {$size * $dbu}]
+          break
+        }
+      }
+      if {$halo eq ""} {
+        error "no halo in CHECK_HALO for [$master getName]"
+      }
+      set macro_area [expr {$macro_area + ($width + 2 * $halo) * double($height + 2 * $halo)}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+      set cell_area [expr {$cell_area + $width * double($height)}]
+    }
+  }
+  return [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+}
 
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
+
+# The outline is judged on the floorplan database, which holds the netlist
+# with its scan flip-flops and tie cells before placement adds port and
+# repair buffers and the tree.
+read_def $::env(CHECK_FLOORPLAN_DEF)
+set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+  fail "floorplan database holds [$block getName], not $level"
+}
+
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm SCD] eq "NULL"} {
+    incr plain_flops
+  }
+}
+if {$plain_flops > 0} {
+  fail "floorplan database holds $plain_flops flip-flops without scan"
+}
+
+set utilization [utilization $block]
+lassign $::env(CHECK_UTILIZATION) low high
+if {$utilization < $low || $utilization > $high} {
+  fail "utilization at the floorplan [format %.1f $utilization]% outside $low to $high%"
+} else {
+  pass "utilization at the floorplan [format %.1f $utilization]% of the area outside macros and halos"
+}
+
+# A session holds one design, so the floorplan is dropped before the
+# placed level is read.
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+# --------------------------------------------------------------------------
+# Read the placed layout
+# --------------------------------------------------------------------------
+
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
@@ -358,32 +465,10 @@ if {$level eq "hb_top"} {
 }
 
 # --------------------------------------------------------------------------
-# Utilization of the area outside macros and halos
+# Utilization after placement, reported
 # --------------------------------------------------------------------------
 
-set core      [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set halo_x    $::env(CHECK_HALO)
-set halo_y    $::env(CHECK_HALO)
-set macro_area 0.0
-set cell_area  0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set width  [um [$master getWidth]]
-  set height [um [$master getHeight]]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo_x) * ($height + 2 * $halo_y)}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-    set cell_area [expr {$cell_area + $width * $height}]
-  }
-}
-set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-lassign $::env(CHECK_UTILIZATION) low high
-if {$utilization < $low || $utilization > $high} {
-  fail "utilization [format %.1f $utilization]% outside $low to $high%"
-} else {
-  pass "utilization [format %.1f $utilization]% of the area outside macros and halos"
-}
+note "utilization after placement [format %.1f [utilization $block]]% of the area outside macros and halos"
 
 # --------------------------------------------------------------------------
 # Scan chains

@@ -14,37 +14,50 @@ KIT_LEF   := $(KIT_DIR)/lef
 # Floorplan and scan targets of a placed level
 # --------------------------------------------------------------------------
 
-FLOORPLAN_CHECK = openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = $(LAYOUT_SCRIPT) -no_init scripts/check_floorplan.tcl
 
+# The utilization window is judged on the floorplan database. The partition's
+# outline was sized at 52%, and 3 points either side hold the floorplan's tie
+# cells (0.8 points) and the netlist changes since then. An outline 2% off in
+# width and height gives 48.0% or 55.3% and fails. The top's outline gives
+# 16.2%, and 2% off gives 14.4% or 18.4%, so its window is 14.5 to 18%.
 PART_CHECK_ENV = CHECK_LEVEL=hb_part CHECK_CONFIG=flow/hb_part/config.mk \
-	CHECK_CHAINS=4 CHECK_HALO=4.0 CHECK_UTILIZATION="45 62" \
+	CHECK_CHAINS=4 CHECK_HALO="RM_* 4.0" CHECK_UTILIZATION="49 55" \
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	$(KIT_LEF)/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef $(KIT_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 TOP_CHECK_ENV = CHECK_LEVEL=hb_top CHECK_CONFIG=flow/hb_top/config.mk \
-	CHECK_CHAINS=4 CHECK_HALO=4.0 CHECK_UTILIZATION="5 30" \
+	CHECK_CHAINS=4 CHECK_HALO="hb_part 5.04 RM_* 10.08" CHECK_UTILIZATION="14.5 18" \
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/hb_part/views/hb_part.lef"
 
-check-floorplan-part: $(PART)/place.def
-	$(PART_CHECK_ENV) CHECK_DEF=$< $(FLOORPLAN_CHECK) > $(PART)/floorplan_check.log 2>&1 \
-		|| (grep -E '^(FAIL|Error)' $(PART)/floorplan_check.log; exit 1)
-	grep -E '^(PASS|FAIL)' $(PART)/floorplan_check.log
+check-floorplan-part: $(PART)/place.def $(PART)/floorplan.def
+	$(PART_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(PART)/floorplan.def $(FLOORPLAN_CHECK) \
+		> $(PART)/floorplan_check.log 2>&1 || (grep -E '^(FAIL|Error)' $(PART)/floorplan_check.log; exit 1)
+	grep -E '^(PASS|FAIL|NOTE)' $(PART)/floorplan_check.log
 
-check-floorplan-top: build/hb_top/place.def
-	$(TOP_CHECK_ENV) CHECK_DEF=$< $(FLOORPLAN_CHECK) > build/hb_top/floorplan_check.log 2>&1 \
-		|| (grep -E '^(FAIL|Error)' build/hb_top/floorplan_check.log; exit 1)
-	grep -E '^(PASS|FAIL)' build/hb_top/floorplan_check.log
+check-floorplan-top: $(TOP)/place.def $(TOP)/floorplan.def
+	$(TOP_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(TOP)/floorplan.def $(FLOORPLAN_CHECK) \
+		> $(TOP)/floorplan_check.log 2>&1 || (grep -E '^(FAIL|Error)' $(TOP)/floorplan_check.log; exit 1)
+	grep -E '^(PASS|FAIL|NOTE)' $(TOP)/floorplan_check.log
 
 # The check must fail on a partition whose calibration macro is turned
-# upside down (S, which only a rotation gives).
-check-floorplan-selftest: $(PART)/place.def
+# upside down (S, which only a rotation gives), and on an outline a tenth
+# wider and higher than the partition's with the same cells.
+check-floorplan-selftest: $(PART)/place.def $(PART)/floorplan.def
 	mkdir -p $(CI_OUT)/selftest
 	sed -E '/RM_IHPSG13_1P_1024x32_c2_bm_bist/ s/\) N ;/) S ;/' $< > $(CI_OUT)/selftest/rotated.def
-	if $(PART_CHECK_ENV) CHECK_DEF=$(CI_OUT)/selftest/rotated.def $(FLOORPLAN_CHECK) \
-		> $(CI_OUT)/selftest/floorplan.log 2>&1; then \
+	if $(PART_CHECK_ENV) CHECK_DEF=$(CI_OUT)/selftest/rotated.def CHECK_FLOORPLAN_DEF=$(PART)/floorplan.def \
+		$(FLOORPLAN_CHECK) > $(CI_OUT)/selftest/floorplan.log 2>&1; then \
 		echo "floorplan check passed a rotated macro"; exit 1; fi
 	grep -E '^FAIL.*only N or FS' $(CI_OUT)/selftest/floorplan.log
+	awk '/^DIEAREA/ { for (i = 1; i <= NF; i++) if ($$i ~ /^[0-9]+$$/) $$i = int($$i * 1.1) } \
+		/^ROW / { $$4 = int($$4 * 1.1); $$5 = int($$5 * 1.1); $$8 = int($$8 * 1.1) } { print }' \
+		$(PART)/floorplan.def > $(CI_OUT)/selftest/wide.def
+	if $(PART_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(CI_OUT)/selftest/wide.def \
+		$(FLOORPLAN_CHECK) > $(CI_OUT)/selftest/outline.log 2>&1; then \
+		echo "floorplan check passed a wide outline"; exit 1; fi
+	grep -E '^FAIL.*utilization at the floorplan' $(CI_OUT)/selftest/outline.log
 
 # --------------------------------------------------------------------------
 # Sign-off command: lock, design, bench and mutants; early constraints

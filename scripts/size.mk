@@ -1,0 +1,23 @@
+# ==========================================================================
+# size.mk
+# Cells of each finished level counted by kind
+# ==========================================================================
+
+SIZE_OUT ?= build/size
+
+KINDS_LEFS_hb_part = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(PART_MEMORIES),$(KIT_DIR)/lef/$(m).lef)
+KINDS_LEFS_hb_top  = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_DIR)/lef/$(TOP_MEMORY).lef $(PART)/views/hb_part.lef
+
+.PHONY: cell-kinds
+
+cell-kinds: $(SIZE_OUT)/hb_part_kinds.txt $(SIZE_OUT)/hb_top_kinds.txt
+
+$(SIZE_OUT)/%_kinds.txt: build/%/final.def scripts/cell_kinds.tcl
+	mkdir -p $(SIZE_OUT)
+	KINDS_LEVEL=$* KINDS_DEF=$< KINDS_NETLIST=build/$*/synth/$*.v \
+	KINDS_LOGS=build/$*/orfs/logs/ihp-sg13g2/$*/base KINDS_LEFS="$(KINDS_LEFS_$*)" KINDS_OUT=$@ \
+	$(LAYOUT_SCRIPT) -no_init scripts/cell_kinds.tcl > $(SIZE_OUT)/$*_kinds.log 2>&1 \
+		|| (grep -E '^(FAIL|Error)' $(SIZE_OUT)/$*_kinds.log; exit 1)
+	cat $@
