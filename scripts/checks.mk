@@ -25,9 +25,22 @@ check-scan-part:
 check-scan-top:
 	scripts/scan_flush.sh top
 
+# A clock gate whose test enable is tied low passes no shift clock while
+# its functional enable is low. The flush must fail on a partition netlist
+# with one intake entry's gate so tied, which the block bench cannot show.
+SCAN_GATE_FAULT := u_intake\.g_channel\[8\]\.g_entry\[2\]\.u_gate\.u_cell
+
 check-scan-selftest:
 	scripts/scan_flush.sh part --selftest $(SCAN_SELFTEST_PART_CHAIN)
 	scripts/scan_flush.sh top --selftest $(SCAN_SELFTEST_TOP_CHAIN)
+	mkdir -p $(CHECK_SCRATCH)/gate_fault
+	sed -e "/$(SCAN_GATE_FAULT) /{n;s/\.SCE([^)]*)/.SCE(1'b0)/;}" build/hb_part/final.v \
+		> $(CHECK_SCRATCH)/gate_fault/hb_part.v
+	grep -A1 '$(SCAN_GATE_FAULT) ' $(CHECK_SCRATCH)/gate_fault/hb_part.v | grep -q "SCE(1'b0)"
+	if PART_NETLIST=$(CHECK_SCRATCH)/gate_fault/hb_part.v SCAN_TAG=gate_fault scripts/scan_flush.sh part \
+		> $(CHECK_SCRATCH)/gate_fault/flush.log 2>&1; then \
+		echo "scan selftest: flush passed with a clock gate's test enable tied low"; exit 1; fi
+	tail -n 1 $(CHECK_SCRATCH)/gate_fault/flush.log | grep '^SCAN FAIL hb_part'
 
 # --------------------------------------------------------------------------
 # Four-state

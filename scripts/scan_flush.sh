@@ -25,7 +25,7 @@ case $level in
   *) echo "$usage" >&2; exit 2 ;;
 esac
 
-name=$design${cut_chain:+_cut$cut_chain}
+name=$design${cut_chain:+_cut$cut_chain}${SCAN_TAG:+_$SCAN_TAG}
 out_dir=build/checks/scan/$name
 scratch=${CHECK_SCRATCH:-build/checks/scratch}/scan/$name
 timeout_s=${CHECK_TIMEOUT:-1800}
