@@ -59,6 +59,7 @@ include tools/timing.mk
 include scripts/ci.mk
 include scripts/size.mk
 include scripts/release.mk
+include scripts/handoff.mk
 include tools/views_top.mk
 
 .PHONY: all kit synth-part floorplan-part place-part cts-part grt-part route-part gds-part \

@@ -196,3 +196,56 @@ specification, and their tests passed on the unchanged design.
        new one
      - ``top:cluster`` (the ten-hit tick, a 31-hit window, neighbours a
        whole wrap apart)
+
+3 Findings on the Implemented Design
+====================================
+
+A reading of the landed design, its run records and its layout after both
+levels first passed sign-off gave the findings below. Each has a test or a
+run that fails on the design as it stood and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - ``PART_DELIVERY_DELAY`` is written per partition. With partition 0
+       at 0 and partition 1 at 200, partition 1's hits reach the merge 200
+       cycles after partition 0's hits of the same time, and the link
+       carries them out of leading-edge order without counting it.
+     - Serious
+     - One value for the block: a write at any partition's address writes
+       all four partitions (interface specification, sections 4.6 and 6.3)
+     - ``top:registers`` (different values written at different
+       partitions' addresses, all four read back, late falling edges on
+       several partitions in leading-edge order)
+   * - R20
+     - Flat timing gives +6 ps of hold in shift and +37 ps in func, against
+       +85 ps inside the partition and +94 ps in the block's sign-off.
+     - Moderate
+     - One standard-cell Liberty release in every flow and view, timing
+       views and flat timing from sign-off's own extraction, and layout
+       hold margin on the partition's configuration inputs and the top's
+       link outputs (block run record 06)
+     - ``make check-flat-timing`` before and after (block run record 06)
+   * - R21
+     - The hand-off constraints source a helper from the sign-off
+       installation, so an integrator's timer stops at the first port
+       budget.
+     - Serious
+     - Hand-off SDCs written by the timer from the final database after
+       the constraints are applied, one file a mode
+     - ``make handoff`` reads each SDC back in a fresh session without the
+       installation (release run)
+   * - R22
+     - Nothing reads the block's own Liberty and LEF, so a view written
+       with the wrong corner loaded would reach the chip unseen.
+     - Serious
+     - A read-back check of the block's views against its sign-off
+     - ``make check-views`` and its self-test on a slow view written with
+       the fast libraries (release run)
