@@ -141,9 +141,11 @@ VSS        2.20        76.80       14.56
 VDD        2.20        76.80       52.96
 =========  ==========  ==========  =====================
 
-The top is fed where the chip's TopMetal2 straps cross these straps, at
-x = 14.56 + 76.80k (VSS) and 52.96 + 76.80k (VDD), and at the chip's
-TopMetal2 pitch in y. Sign-off takes these crossings as its feed points.
+The top's own TopMetal1 straps lie 1.10 um to the left of these, at
+13.46 + 76.80k (VSS) and 51.86 + 76.80k (VDD), and overlap the
+partitions' straps by half their width. The top is fed where the
+chip's TopMetal2 straps cross these straps, at the chip's TopMetal2 pitch
+in y. Sign-off takes these crossings as its feed points.
 
 Cells placed after the floorplan, such as the SRAMs' tie cells, and the
 fill cells join the grid only when they are placed. ``check_power_grid``
@@ -163,9 +165,9 @@ it.
 ==============================  ========  ==========
 Chain                           Clock     Flops
 ==============================  ========  ==========
-scan_in[16] to scan_out[16]     core_clk  1,477
-scan_in[17] to scan_out[17]     core_clk  1,477
-scan_in[18] to scan_out[18]     core_clk  1,476
+scan_in[16] to scan_out[16]     core_clk  1,693
+scan_in[17] to scan_out[17]     core_clk  1,693
+scan_in[18] to scan_out[18]     core_clk  1,693
 scan_in[19] to scan_out[19]     pclk      125
 ==============================  ========  ==========
 
@@ -204,6 +206,6 @@ because the builder would give them a short branch of their own. After the
 tree, each SRAM's two clock pins are driven by one ``sg13g2_buf_4`` beside
 them, which is fed from the nearest ``core_clk`` leaf that drives
 flip-flops alone and has room under the fanout limit. A leaf of clock gates
-is reached early and is not taken. The SRAMs are then clocked about 0.2 ns
-after the register mean at slow.
+is reached early and is not taken. The SRAMs are then clocked after the
+register mean, by 0.2 to 0.4 ns at slow in the layouts built so far.
 

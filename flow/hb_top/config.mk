@@ -88,14 +88,10 @@ export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
-# Sign-off judges the 300 fF capacitance limit at max RC, the nominal
-# capacitance times 1.12, which repair does not see. A rebuffered input
-# net repaired to 288 fF read 322 fF there.
-export CAP_MARGIN = 15
-
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_grt.tcl
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/post_fill.tcl

@@ -73,7 +73,7 @@ $(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl
 
 $(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha
+	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha flow/hb_top/post_grt.tcl
 
 $(TOP)/stamp/route.sha: $(TOP)/grt.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/grt.sha flow/hb_top/check_grid.tcl flow/hb_top/post_fill.tcl flow/common/post_fill.tcl

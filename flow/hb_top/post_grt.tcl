@@ -1,0 +1,23 @@
+# ==========================================================================
+# post_grt.tcl
+# Last capacitance and slew repair on the global routes
+# ==========================================================================
+
+# Sign-off's extraction reads some long nets at twice the capacitance
+# that the global routes give: an 800 um net from a framer register to a
+# hold buffer at the output-buffer SRAMs was 149 fF here and 321 fF at
+# sign-off (max RC), over the cells' 300 fF. Slew and capacitance are
+# repaired once more after timing repair, with wires cut at 800 um, and
+# setup is repaired again behind the new buffers.
+global_route -start_incremental
+repair_design -max_wire_length 800 -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
