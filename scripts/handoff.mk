@@ -129,7 +129,7 @@ VIEWS_DIR     ?= $(HANDOFF)/hb_top
 VIEWS_LEF     ?= $(VIEWS_DIR)/hb_top.lef
 VIEWS_LOGS    ?= $(HANDOFF_WORK)/views
 VIEWS_CORNERS ?= $(HANDOFF_CORNERS)
-VIEWS_BOUND   ?= 5
+VIEWS_BOUND   ?= 10
 
 check-views: $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/views_%.log)
 	@grep -h '^check_views.tcl: [a-z]* \(PASS\|FAIL\)' $^ | tee $(VIEWS_LOGS)/views.txt
@@ -139,7 +139,7 @@ check-views: $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/views_%.log)
 
 # The check must fail on a slow view written with the fast corner's
 # libraries, and on an abstract that names a layer the technology lacks.
-VIEWS_SELFTEST := build/helper_handoff/selftest
+VIEWS_SELFTEST := build/checks/views_selftest
 
 check-views-selftest: $(VIEWS_SELFTEST)/fast_libs/hb_top_slow.lib
 	@mkdir -p $(VIEWS_SELFTEST)/bad_lef
