@@ -3,7 +3,7 @@
 # Full sign-off of both levels and the block's extra rule decks
 # ==========================================================================
 
-.PHONY: views-top signoff signoff-part signoff-top own-checks drc-extra-top check-area-markers \
+.PHONY: views-top record signoff signoff-part signoff-top own-checks drc-extra-top check-area-markers \
 	check-area-markers-selftest
 
 views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
@@ -15,10 +15,18 @@ views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
 
 # The partition must pass whole before the block, whose levels check reads
 # the partition's report. A release run applies the release bars and
-# records its figures in runs/signoff.csv.
-SIGNOFF_FLAGS      ?= --release --record
+# compares its main figures with runs/signoff.csv, which a change that
+# moves them renews first by make record.
+SIGNOFF_FLAGS      ?= --release
 SIGNOFF_CORES_part ?= 8
 SIGNOFF_CORES_top  ?= 10
+RECORD_CHECKS      := bench,size,placement,routing,power,slack,constrained,exceptions
+
+record: gds-part views-part gds-top
+	$(SIGNOFF) run signoff/hb_part.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_part) \
+		--out build/so/record_hb_part
+	$(SIGNOFF) run signoff/hb_top.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_top) \
+		--out build/so/record_hb_top
 
 signoff-part: gds-part views-part
 	$(SIGNOFF) run signoff/hb_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_part) --out build/signoff/hb_part
