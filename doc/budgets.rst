@@ -184,13 +184,13 @@ which an outline 2% too wide and high, or too small, leaves. The
 utilization after placement is reported but not judged.
 
 The figures of the final layouts (``make check-floorplan-part`` and
-``check-floorplan-top``, layouts of commit 21b2dda) are listed below.
+``check-floorplan-top``, layouts of release 1.0) are listed below.
 
 ==========================================  ==========  ==========
 Figure                                      hb_part     hb_top
 ==========================================  ==========  ==========
-Utilization at the floorplan                51.3%       16.1%
-Utilization after placement                 55.4%       17.5%
+Utilization at the floorplan                51.4%       16.1%
+Utilization after placement                 55.7%       17.9%
 ==========================================  ==========  ==========
 
 ``make cell-kinds`` counts the placed cells of each final layout by kind.
@@ -199,37 +199,40 @@ name that repair, the tree builder or the scan stitcher gave it, and a
 cell of no kind fails the target. A hold buffer counts for the first input
 that its fanout reaches before the next register, in the order SRAM pin,
 partition pin, register pin other than scan data, scan data pin and output
-port. The counts of the layouts of commit 21b2dda are listed below.
+port. The counts of the layouts of release 1.0 are listed below.
 
 ==========================================  ==========  ==========
 Kind                                        hb_part     hb_top
 ==========================================  ==========  ==========
 Cells after synthesis                       18,171      19,630
-Synthesized cells removed by repair         -1,180      -1,618
-Logic from synthesis                        12,644      12,808
+Synthesized cells removed by repair         -1,180      -1,569
+Logic from synthesis                        12,644      12,857
 Scan flip-flops                             4,347       5,204
 Tie cells                                   896         511
-Hold buffers into SRAM pins                 210         176
-Hold buffers into scan data pins            244         1,073
-Hold buffers into other register pins       351         205
-Hold buffers into output ports              22          0
-Other repair buffers and inverters          3,844       5,893
+Hold buffers into SRAM pins                 210         203
+Hold buffers into partition pins            0           255
+Hold buffers into scan data pins            244         921
+Hold buffers into other register pins       351         11
+Hold buffers into output ports              22          26
+Other repair buffers and inverters          3,844       8,913
 Gates rebuilt by repair                     397         0
-Clock tree cells                            1,100       1,919
-Port buffers                                481         1,431
-Antenna diodes                              390         434
-Placed cells, fill and macros out           24,926      29,654
+Clock tree cells                            1,100       1,997
+Port buffers                                481         1,290
+Antenna diodes                              390         297
+Placed cells, fill and macros out           24,926      32,485
 ==========================================  ==========  ==========
 
 The scan flip-flops replace the synthesized ones one for one, so they add
 area (276,090 um2 in the partition against 121,015 um2 of other logic) but
 no cells. Nearly every tie cell holds an SRAM input that the design leaves
 constant (the BIST pins, bit masks and unused data bits). The largest term
-that layout adds is repair's buffers and inverters, most of them placed by
-the repair inside timing-driven global placement, which the flow logs show
-before the clock tree is built. The top's clock tree has one cell for
-every 2.7 registers because it reaches across the L to the partitions'
-clock pins and the SRAMs, and each of its input ports has its own buffer
-(1,431 in all, 1,344 of them on the edge ports). The top's hold buffers
-sit mostly between scan flip-flops, where only a clock-to-output delay
-stands against the 0.15 ns hold margin.
+that layout adds is repair's buffers and inverters. In the partition most
+of them come from the repair inside timing-driven global placement. In the
+top they also carry the long wires across the L: after timing repair on
+the global routes, every wire over 800 um is cut and repaired again for
+capacitance (689 buffers), because sign-off's extraction reads such nets
+at up to twice the global routes' capacitance. The top's clock tree has
+one cell for every 2.6 registers because it reaches across the L to the
+partitions' clock pins and the SRAMs. Most of the top's hold buffers sit
+between scan flip-flops, where only a clock-to-output delay stands against
+the 0.15 ns hold margin.

@@ -131,6 +131,26 @@ cells and macros.
      - not read
      - 0
      - 548,811 (cells)
+   * - ``hb_part`` 07, platform Liberty, views from sign-off parasitics,
+       configuration input hold margin
+     - 767b134
+     - GDS
+     - +0.435 (s)
+     - 0
+     - +0.102 (s)
+     - not read
+     - 0
+     - 466,570 (cells)
+   * - ``hb_top`` 06, hold across the hierarchy, capacitance repair after
+       global routing
+     - 767b134
+     - GDS
+     - +0.507 (s)
+     - 0
+     - +0.119 (s)
+     - not read
+     - 0
+     - 580,040 (cells)
 
 2 Sign-off Runs
 ===============
@@ -145,11 +165,16 @@ Run                                Commit      Verdict
 ``hb_top`` with ``--record``       8bada67     unfinished: all finished checks pass; DRC: 8 M4.d (cut polygons), 2 decks still running
 ``hb_part`` with ``--record``      347f8fa     SIGNOFF PASS, 29 checks passed
 ``hb_top`` with ``--record``       3766d34     SIGNOFF PASS, 30 checks passed (extra rule decks left out)
+``hb_part`` whole run              b59d3aa     FAIL: record only (cell area 2.7% from the record)
+``hb_part`` ``make record``        501c2ff     14 figures recorded (figure checks alone)
+``hb_top`` ``make record``         501c2ff     15 figures recorded (figure checks alone)
+``hb_part`` ``--release``          b937aa1     SIGNOFF PASS, 30 checks passed (release 1.0 run)
+``hb_top`` ``--release``           b937aa1     SIGNOFF PASS, 31 checks passed (release 1.0 run)
 =================================  ==========  ==================================================
 
 3 Records
 =========
 
 The records are the files ``hb_part_NN_*.rst`` and ``hb_top_NN_*.rst`` in
-this folder. Each gives the cause seen in the reports, the fix, the figures
+this folder, and ``release_1_0.rst`` for the release run. Each gives the cause seen in the reports, the fix, the figures
 before and after, and what was not checked.

@@ -137,8 +137,9 @@ proc has_port {nets direction} {
   return 0
 }
 
-# A port buffer may sit behind hold buffers at its port, so the search
-# passes through buffers and delay cells on the port's side.
+# A port buffer may sit behind hold buffers or repair's buffers and
+# inverter pairs at its port, so the search passes through buffers,
+# inverters and delay cells on the port's side.
 proc reaches_port {inst direction} {
   set visited [dict create]
   set queue [list $inst]
@@ -153,7 +154,7 @@ proc reaches_port {inst direction} {
         set next [$term getInst]
         set facing [expr {$direction eq "INPUT" ? [$term isOutputSignal] : [$term isInputSignal]}]
         if {!$facing || [dict exists $visited [$next getName]]} continue
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$next getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$next getMaster] getName]]} {
           dict set visited [$next getName] 1
           lappend queue $next
         }

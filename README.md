@@ -12,86 +12,101 @@ framing, a 256x64 output buffer and an APB register file.
 
 The routed block, L-shaped with the serializer's notch at the upper right:
 three partitions on the bottom row, the fourth above the band, the top's
-logic in the strip at the inner corner (`make doc/hb_top_layout.png`).
+logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
+of commit b937aa1).
 
-## Status
-
-Both levels are signed off. `signoff run signoff/hb_part.toml --record`
-ended **SIGNOFF PASS hb_part** (29 checks, out folder
-`build/signoff/hb_part`, commit 347f8fa), and `signoff run
-signoff/hb_top.toml --record` ended **SIGNOFF PASS hb_top** (30 checks,
-`build/signoff/hb_top`, commit 3766d34), with the partitions' own run
-passing the block's `levels` check. `signoff/pending` is empty.
-
-The block's sign-off leaves out the kit's extra rule decks, as the
-command's release bar does above 10,000 cells, because their front-end and
-latch-up decks had not ended after more than two hours on this die. The
-partition's run keeps every extra rule. The other four extra decks were run
-alone on the final block (`make drc-extra-top`, `build/so/top_drc_extra`,
-commit 3766d34). Three found nothing, and one found a single Metal3
-minimum-area marker (M3.d) on a partition via landing 2 um inside the
-partition's top edge. The command reads each signed-off partition cut down
-to its edge region, and the marker's polygon of 0.058 um2 is such a cut
-piece: whole, it measures 0.711 um2 against the rule's 0.144
-(`make check-area-markers`). The previous layout showed 8 such M4.d markers
-(0.1449 um2 whole). The front-end and latch-up decks of that run had not
-ended after 2 h 40 min, when this was written. The density rules were not run at either level, since no
-metal fill is drawn.
-
-The RTL was frozen at commit 4cf4729 and changed once since, at commit
-32648a6, for four cases of a second review that failing tests showed
-(design review R13, R15, R17 and R18): stale rising edges in pairing, a
-programmable calendar delivery delay, `frame_sync` at coarse count 0 only,
-and a 31-hit cluster history.
-
-The table below gives each target against its measured figure and names
-the run it comes from; `runs/README.rst` keeps every run.
+The targets and the figures measured against them are listed below. Every
+figure comes from the release run (section Release 1.0) unless the Run
+column names another; `runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS | `build/signoff/hb_part`, 347f8fa |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS (extra rule decks left out, as at a release) | `build/signoff/hb_top`, 3766d34 |
-| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.265 ns, block +1.008 ns | sign-off runs above |
-| Hold, fast corner | slack >= 0 | partition +0.085 ns, block +0.094 ns | sign-off runs above |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.27 ns setup, block +7.948 ns | sign-off runs above |
-| Flat timing across the hierarchy | slack >= 0 | func +0.073 ns setup, +0.037 ns hold; shift +7.884, +0.006 | `make check-flat-timing`, 3766d34 |
+| Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
+| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks; extra rule decks left out, as at any release of this size) | release run, `build/signoff/hb_top` |
+| Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
+| Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
+| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.435 ns, block +0.507 ns | release run |
+| Hold, fast corner | slack >= 0 | partition +0.102 ns, block +0.119 ns | release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.435 ns, block +7.063 ns setup; hold as above | release run |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.511 ns, hold +0.102 ns, +0.182 ns across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
-| Loss with random arrivals at the same rate | counted | 0 hits lost of those offered (0 ppm) | block bench `random_load` |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.10%, block 0.09% (fed at the chip's TopMetal2 crossings) | sign-off runs above |
-| Power, block workload at 104 MHz | reported | 140.0 mW, of which 4 x 26.9 mW in the partitions | block sign-off |
-| Partition size | about 17,000 cells (est.) | 18,218 synthesized, 26,127 placed | partition sign-off |
-| Top size | about 14,500 cells (est.) | 19,672 synthesized, 29,021 placed | block sign-off |
-| Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top` |
-| Partition utilization at placement | starts at 52% | 55.6% of the area outside macros and halos | `make check-floorplan-part` |
-| core_clk insertion delay at the block's registers | reported for integration | mean 2.20 ns slow, 0.89 ns fast; partitions' registers 1.99 to 2.19 ns slow | `make check-clocks`, 3766d34 |
-| Clock skew, partition registers across the hierarchy | port registers within 0.5 ns of the mean | 0.217 ns worst (u_part1, slow) | `make check-clocks` |
-| Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,693, 125 (pclk) | `make check-scan-top` |
+| Loss with random arrivals at the same rate | counted | 0 ppm | block bench `random_load` |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.117%, block 0.061% (fed at the chip's TopMetal2 crossings) | release run |
+| Power, block workload at 104 MHz | reported | 140.02 mW, of which 4 x 26.74 mW in the partitions | release run |
+| Partition size | about 17,000 cells (est.) | 18,171 synthesized, 24,926 placed | release run, `make cell-kinds` |
+| Top size | about 14,500 cells (est.) | 19,630 synthesized, 32,485 placed | release run, `make cell-kinds` |
+| Utilization at the floorplan | partition sized at 52% | 51.4% (window 49% to 55%), 55.7% after placement | `make check-floorplan-part`, release run |
+| Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
+| core_clk insertion delay at the block's registers | reported for integration | mean 2.037 ns slow, 0.890 ns fast; partitions' registers 1.977 to 2.091 ns slow | `make check-clocks`, release run |
+| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.060 ns worst at slow, 0.112 ns at fast | `make check-clocks`, release run |
+| Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,693, 125 (pclk) | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
-| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.1% | sign-off runs above |
-| Mutants caught, all and control | >= 85%, >= 70% | partition 96.7%, 90.0%; block 86.7%, 85.0% | sign-off runs above |
+| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.1% | release run |
+| Mutants caught, all and control | >= 86.7%, >= 70% | partition 96.7%, 90.0%; block 90.0%, 90.0% | release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps at light inputs | 4 SDCs within 1 ps; Liberty at most 9.1 ps above sign-off at any corner, 2 of 2,022 slacks more than 10 ps below at slow (allowed: 1%) | `make handoff`, `make check-views`, release run |
 
-The placed partition holds about 8,000 more cells than synthesis: hold
-buffers into the SRAMs (the macros' address hold times exceed a flip-flop's
-clock-to-output delay), the clock tree, port buffers, antenna diodes and
-tie cells. The top's logic exceeds its estimate by about 5,300 cells, which
-the 31-hit cluster history takes: 31 entries of channel and time, and a
-comparator for each. `WALK_SEGMENTS` is set to 16, the smallest size
-accepted, which brings the placed partition nearest its estimate. Nothing
-was padded or cut.
+## Release 1.0
 
-The outline is fixed: an L whose bounding box is 4,050 x 3,000 um with the
-notch above and right of (2,079.84, 1,470.42) um, and partitions of
-1,249.92 x 1,160.46 um. Later RTL changes need a reason from a report, a
-review or a failing test.
+Release 1.0 was run on commit b937aa1 and is tagged `v1.0`. From a fresh
+clone of that commit with an empty build folder, `make signoff` built both
+levels, ran the sign-off command at each with the release bars (`signoff
+run ... --release`), wrote the hand-off views and ran every own check
+(`runs/release_1_0.rst`).
 
-Known weaknesses: mutants that no port shows survive at the block (a
-calendar entry time without reset, `apb_pslverr` and `apb_prdata` outside
-an access, the cluster stage's ready, a clock gate's test enable); a lost
-falling edge can still yield one hit with the wrong width before pairing is
-back in step; the block's hold margin in flat timing at shift is 6 ps; the
-block's scan stitcher repeats parts of the partition's.
+Signed off: both levels passed every check of the sign-off command with
+the release bars (SIGNOFF PASS hb_part, 30 checks, and SIGNOFF PASS
+hb_top, 31 checks, the block's `levels` check reading the partition's
+report), with the outline goals met and the main figures within 2% of
+`runs/signoff.csv`. The run took 49 min 41 s, and the hand-off's four SDC
+read-backs and all 13 own checks passed after it. The tag marks the commit
+that adds this README, the release record and the integration notes to the
+run's commit (b937aa1). Nothing that the run reads changed; the cell-count
+script, which the run does not call, now also passes inverter pairs ahead
+of a port buffer.
+
+Left out or open:
+
+- The kit's extra rule decks at the block. The release bar leaves them out
+  above 10,000 cells, as at both levels here. Run alone on the same block
+  layout (`make drc-extra-top`), the main and four of the six extra decks
+  found nothing. The other two (extra0 and extra4, the front-end and
+  latch-up decks) had not ended after 1 h 20 min when this was written
+  (`runs/release_1_0.rst`, section 4). The partition's extra rules passed
+  in its whole run of commit b59d3aa on the same layout.
+- The density rules, at both levels, since no metal fill is drawn.
+- `signoff/pending` is empty, and no locked limit was found to misstate
+  the requirements.
+
+The hand-off views come from `make handoff`, which writes each level's
+GDS, LEF, Liberty at the slow, typical and fast corners, netlist, sign-off
+SPEF of each corner and one SDC a mode into `build/handoff/LEVEL/`, with a
+checksum list. The SDCs are written by the timer from the final database,
+so they stand alone, and each is read back in a fresh session. The
+integration notes (`doc/integration.rst`) give the outline, pins, supply
+straps, clocks, resets, exceptions, scan chains, programming and each view
+with what made it and what read it back.
+
+## Known weaknesses
+
+Mutants that no port shows survive at the block (a calendar entry time
+without reset, `apb_pslverr` and `apb_prdata` outside an access, the
+cluster stage's ready at a frame boundary) and at the partition (two
+registers without reset read only behind flags the reset clears, a stuck
+slot choice past a bucket's count). A clock gate's test enable stuck at 0
+survives the RTL bench, and the scan flush's self-test shows it instead. A
+lost falling edge can still yield one hit with the wrong width before
+pairing is back in step. The partition's fast view reads hold at
+`cfg_rdata` and `cfg_ready` up to 0.21 ns above its extracted netlist (block
+run record 06). The view read-back differs from sign-off by 9 to 10 ps at
+`scan_in[19]`, a cause not traced. The broadcast write of
+`PART_DELIVERY_DELAY` ends on the addressed partition's answer, which
+relies on the four partitions answering a register write in the same
+cycle. After a burst the calendar drain can fall tens of ticks behind its
+due time, and the specification does not bound how long it takes to catch
+up. The top's cell count exceeds its estimate, mostly by the 31-hit
+cluster history and the repair that carries long wires across the L.
 
 ## Documents
 
@@ -99,10 +114,10 @@ block's scan stitcher repeats parts of the partition's.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | The specification: architecture, pipeline, floorplan, clocking, power, test |
 | [doc/interface.rst](doc/interface.rst) | Ports, formats, registers, reset behaviour and ordering rules |
-| [doc/budgets.rst](doc/budgets.rst) | Partition size, port budgets and power grid, derived |
+| [doc/budgets.rst](doc/budgets.rst) | Partition size, port budgets, power grid and cells by kind, derived |
 | [doc/floorplan.rst](doc/floorplan.rst) | Top outline, partitions, channels, pins, grid and clock tree, derived |
-| [doc/integration.rst](doc/integration.rst) | Hand-off views and integration notes |
-| [doc/design_review.rst](doc/design_review.rst) | Plan review findings and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | Integration notes and the hand-off views |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings and the test or run that covers each |
 | [runs/README.rst](runs/README.rst) | Runs table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools, their versions and the step each runs |
 
@@ -111,14 +126,20 @@ block's scan stitcher repeats parts of the partition's.
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
 `$FLOW_HOME`, the synthesis, layout, simulation and equivalence tools listed
 in `tools/README.rst`, and the `signoff` command, which is the project's
-sign-off. `build/` holds every result and may be a link to a scratch disk.
+sign-off and also writes the parasitics that the timing views and flat
+timing read. `build/` holds every result and may be a link to a scratch
+disk.
 
 | Command | Result |
 |---|---|
-| `make gds-part views-part` | Partition GDS, LEF and Liberty per corner |
-| `make gds-top` | Block GDS with the partitions merged |
-| `make handoff` | Hand-off views of both levels in `build/handoff/` |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
+| `make gds-part views-part` | Partition GDS, sign-off parasitics, LEF and Liberty per corner |
+| `make gds-top views-top` | Block GDS with the partitions merged, and its views |
+| `make handoff` | Hand-off views of both levels in `build/handoff/`, SDCs read back |
+| `make record` | The main figures of both levels written to `runs/signoff.csv` |
+| `make signoff` | Both levels to GDS, sign-off with the release bars, hand-off and every own check |
+| `make check-flat-timing check-clocks` | Flat timing and clock arrivals across the hierarchy |
+| `make check-views` | The block's Liberty and LEF read back against its sign-off |
+| `make cell-kinds` | Each level's placed cells counted by kind |
 | `make drc-extra-top` | The block's DRC with the kit's extra rules, outside sign-off (hours) |
 | `make check-area-markers` | Minimum-area markers of that run, measured on the whole GDS |
 | `make ci` | The CI steps (the test command of `.ci/run`) |
@@ -126,4 +147,5 @@ sign-off. `build/` holds every result and may be a link to a scratch disk.
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench and mutant checks at both levels, the partition's flow through global
 placement with its floorplan, constraint and equivalence checks, the
-floorplan check's self-test, and the early constraint checks of both levels.
+floorplan check and its self-tests, and the early constraint checks of both
+levels.
