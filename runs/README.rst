@@ -141,6 +141,15 @@ cells and macros.
      - not read
      - 0
      - 466,570 (cells)
+   * - ``hb_top`` 07, one scan stitcher for both levels (no layout change)
+     - f89a1d0
+     - Placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``hb_top`` 06, hold across the hierarchy, capacitance repair after
        global routing
      - 767b134
