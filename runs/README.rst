@@ -141,15 +141,6 @@ cells and macros.
      - not read
      - 0
      - 466,570 (cells)
-   * - ``hb_top`` 07, one scan stitcher for both levels (no layout change)
-     - f89a1d0
-     - Placement
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
    * - ``hb_top`` 06, hold across the hierarchy, capacitance repair after
        global routing
      - 767b134
@@ -160,6 +151,15 @@ cells and macros.
      - not read
      - 0
      - 580,040 (cells)
+   * - ``hb_top`` 07, one scan stitcher for both levels (no layout change)
+     - f89a1d0
+     - Placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Sign-off Runs
 ===============
