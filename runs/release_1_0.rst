@@ -138,12 +138,29 @@ the bucket's count, as its run record 06 gives.
 ===============================
 
 ``make drc-extra-top`` ran the block's DRC with the kit's extra rules on
-the same layout (identical DEF; ``build/so/top_drc_extra`` in the working
-tree), started at 12:50. The main decks (front, back, wells) and the extra
-decks extra1, extra2, extra3 and extra5 ended with no marker, the last of
-them after 1 h 8 min. The decks extra0 and extra4, which in the earlier
-run were the front-end and latch-up decks that never ended, had not ended
-after 1 h 20 min when this was written.
+the same layout (identical DEF; out folder ``build/so/top_drc_extra`` in the
+working tree, ``-j 4``). It started at 12:50, prepared the layout until
+13:02 and then ran the decks four at a time. The marker count and run time
+of each deck are listed below, from its report and the times of its log.
+
+=========  =======  ================  ==================
+Deck       Markers  Ran                Time
+=========  =======  ================  ==================
+extra2     0        13:02 to 13:14    11 min 45 s
+extra3     0        13:14 to 13:29    15 min 10 s
+extra5     0        13:29 to 13:38    8 min 48 s
+extra1     0        13:02 to 13:42    39 min 42 s
+front      0        13:42 to 13:50    8 min 36 s
+wells      0        13:38 to 13:52    14 min 28 s
+back       0        13:50 to 13:58    7 min 28 s
+extra0     none     from 13:02        not ended at 15:39
+extra4     none     from 13:02        not ended at 15:39
+=========  =======  ================  ==================
+
+The decks extra0 and extra4, which in the earlier run were the front-end
+and latch-up decks that never ended, had run for 2 h 37 min without a
+report when this was written, and the session had to land. Every other
+deck found nothing; the Metal3 area marker of the earlier block is gone.
 
 The partition's extra rules were run in its whole sign-off run of commit
 b59d3aa on the same partition layout (identical DEF), where the DRC passed

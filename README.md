@@ -72,8 +72,8 @@ Left out or open:
   above 10,000 cells, as at both levels here. Run alone on the same block
   layout (`make drc-extra-top`), the main and four of the six extra decks
   found nothing. The other two (extra0 and extra4, the front-end and
-  latch-up decks) had not ended after 1 h 20 min when this was written
-  (`runs/release_1_0.rst`, section 4). The partition's extra rules passed
+  latch-up decks) had run for 2 h 37 min without ending when this was
+  written (`runs/release_1_0.rst`, section 4). The partition's extra rules passed
   in its whole run of commit b59d3aa on the same layout.
 - The density rules, at both levels, since no metal fill is drawn.
 - `signoff/pending` is empty, and no locked limit was found to misstate
