@@ -55,6 +55,27 @@ $(VIEWS_LOGS)/views_%.log: FORCE
 	@if grep -q '^\[\(ERROR\|WARNING\) ODB-' $@; then \
 		echo "check_views.tcl: $* FAIL the LEF reader reported $$(grep -c '^\[\(ERROR\|WARNING\) ODB-' $@) problems, first: $$(grep -m1 '^\[\(ERROR\|WARNING\) ODB-' $@)" >> $@; fi
 
+# Partition views against the extracted netlist: the netlist's figures,
+# then the view's against them
+$(VIEWS_LOGS)/part_views_%.log: FORCE
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: hb_part, $* corner"
+	@export VIEWS_CORNER=$* VIEWS_DESIGN=hb_part VIEWS_BOUND=$(PART_VIEWS_BOUND) VIEWS_WORK=$(VIEWS_LOGS) \
+	VIEWS_SDC=$(HANDOFF)/hb_part/hb_part_func.sdc VIEWS_NETLIST=$(HANDOFF)/hb_part/hb_part.v \
+	VIEWS_SPEF=$(HANDOFF)/hb_part/hb_part_$*.spef VIEWS_LIB=$(PART_VIEWS_DIR)/hb_part_$*.lib \
+	VIEWS_LIBS="$(HANDOFF_LIBS_hb_part_$*)"; \
+	{ VIEWS_SIDE=netlist $(HANDOFF_SESSION) scripts/check_views_netlist.tcl && \
+	VIEWS_SIDE=view $(HANDOFF_SESSION) scripts/check_views_netlist.tcl; } > $@ 2>&1; echo "session exit $$?" >> $@
+
+# A partition fast view written with the slow corner's libraries and
+# parasitics, for the self-test
+$(VIEWS_SELFTEST)/slow_libs/hb_part_fast.lib: FORCE
+	test -f $(HANDOFF_WORK)/hb_part.odb || { echo "check-views-selftest: no hand-off in $(HANDOFF)"; exit 1; }
+	mkdir -p $(dir $@)
+	STAGE_DB=$(HANDOFF_WORK)/hb_part.odb VIEW_CORNER=fast VIEW_LIBS="$(HANDOFF_LIBS_hb_part_slow)" \
+	VIEW_SPEF=$(HANDOFF)/hb_part/hb_part_slow.spef VIEW_SDC=$(PART_SDC_FUNC) VIEW_OUT=$(dir $@) \
+	$(HANDOFF_SESSION) flow/common/views.tcl > $(dir $@)view.log 2>&1 || (tail -20 $(dir $@)view.log; exit 1)
+
 # A slow view written with the fast corner's libraries, for the self-test
 $(VIEWS_SELFTEST)/fast_libs/hb_top_slow.lib: FORCE
 	test -f $(HANDOFF_WORK)/hb_top.odb || { echo "check-views-selftest: no hand-off in $(HANDOFF)"; exit 1; }
