@@ -8,8 +8,11 @@
 # same corner within VIEWS_BOUND ps (10 ps). There the view's
 # port-to-register arc is the sign-off path itself. The largest
 # differences of the hand-off views were at scan_in[19], the one pclk input
-# judged: 7 to 9 ps above sign-off in setup and 7 to 10 ps below in hold,
-# a cause not traced. A view of the wrong corner lies hundreds of ps away.
+# judged: 7 to 9 ps above sign-off in setup and 7 to 10 ps below in hold.
+# There the view equals the extracted netlist within 0.1 ps at every input
+# transition tried, so the difference lies in this check's rebuilding of
+# sign-off's reference arrival, not in the view. A view of the wrong corner
+# lies hundreds of ps away.
 #
 # Sign-off keeps one path per endpoint, so it names an input only where
 # the input starts an endpoint's worst path, and its figure can lie above
@@ -22,8 +25,10 @@
 # the budget's driving cell sees the lumped pin capacitance, not the
 # routed RC net (up to 0.17 ns on the 0.5 pF edge_data nets at slow). At
 # an output, sign-off credits back the clock path that the launching
-# register shares with the reference register, which a model can't hold
-# (up to 82 ps). Ports under a path exception are left out.
+# register shares with the reference register, which a model can't hold.
+# The view then reads up to 0.21 ns less setup slack at slow and 92 ps at
+# fast, in step with the clock latency. Ports under a path exception are
+# left out.
 #
 # The budgets count from the mean clock arrival at the registers, which a
 # model can't see. Each port delay therefore gets the arrival of sign-off's
@@ -264,10 +269,9 @@ foreach line $lines {
   eval $line
 }
 
-# The view holds the block's derated delays already. The model instance
-# is taken out of the SDC's derates, which then reach the drivers alone.
-set_timing_derate -early 1.0 [get_cells u_block]
-set_timing_derate -late 1.0 [get_cells u_block]
+# The instance keeps the SDC's derates, as in a chip's timing. The view's
+# clock-to-output arcs hold delays without derates, and its setup and hold
+# arcs, which derates do not touch, hold the derated delays already.
 set arrivals [join [lmap {clock arrival} $reference { format "%s %.4f" $clock $arrival }] {, }]
 puts "$tag $dropped commands on inner pins left out; reference arrivals $arrivals ns; derates $early $late"
 

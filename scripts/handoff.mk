@@ -131,17 +131,28 @@ VIEWS_LOGS    ?= $(HANDOFF_WORK)/views
 VIEWS_CORNERS ?= $(HANDOFF_CORNERS)
 VIEWS_BOUND   ?= 10
 
-check-views: $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/views_%.log)
-	@grep -h '^check_views.tcl: [a-z]* \(PASS\|FAIL\)' $^ | tee $(VIEWS_LOGS)/views.txt
+# The partition's views against its extracted netlist. The largest
+# difference, 11.5 ps of setup at scan_in[0] at the slow corner, comes from
+# interpolating the view's setup table between its input transitions; at
+# the table's first transition it is 0.0 ps. A view of the wrong corner
+# lies hundreds of ps away.
+PART_VIEWS_DIR   ?= $(HANDOFF)/hb_part
+PART_VIEWS_BOUND ?= 15
+
+VIEWS_CHECKED = $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/views_%.log) $(VIEWS_CORNERS:%=$(VIEWS_LOGS)/part_views_%.log)
+
+check-views: $(VIEWS_CHECKED)
+	@grep -h '^check_views\(_netlist\)\?.tcl: [a-z_ ]* \(PASS\|FAIL\)' $^ | tee $(VIEWS_LOGS)/views.txt
 	@! grep -q '^session exit [1-9]' $^
 	@! grep -q ' FAIL ' $(VIEWS_LOGS)/views.txt
-	@test $$(grep -c ' PASS ' $(VIEWS_LOGS)/views.txt) -eq $(words $(VIEWS_CORNERS))
+	@test $$(grep -c ' PASS ' $(VIEWS_LOGS)/views.txt) -eq $(words $(VIEWS_CHECKED))
 
 # The check must fail on a slow view written with the fast corner's
-# libraries, and on an abstract that names a layer the technology lacks.
+# libraries, on an abstract that names a layer the technology lacks, and
+# on a partition fast view written with the slow corner's libraries.
 VIEWS_SELFTEST := build/checks/views_selftest
 
-check-views-selftest: $(VIEWS_SELFTEST)/fast_libs/hb_top_slow.lib
+check-views-selftest: $(VIEWS_SELFTEST)/fast_libs/hb_top_slow.lib $(VIEWS_SELFTEST)/slow_libs/hb_part_fast.lib
 	@mkdir -p $(VIEWS_SELFTEST)/bad_lef
 	@sed '0,/^\( *\)LAYER Metal3 ;$$/s//\1LAYER Metal9 ;/' $(HANDOFF)/hb_top/hb_top.lef > $(VIEWS_SELFTEST)/bad_lef/hb_top.lef
 	@grep -q 'LAYER Metal9 ;' $(VIEWS_SELFTEST)/bad_lef/hb_top.lef
@@ -157,5 +168,11 @@ check-views-selftest: $(VIEWS_SELFTEST)/fast_libs/hb_top_slow.lib
 	grep -q '^check_views.tcl: slow FAIL the LEF reader' $(VIEWS_SELFTEST)/bad_lef/views_slow.log || \
 		{ echo "selftest: views check failed on the bad abstract, but not on reading it"; exit 1; }; \
 	echo "selftest: $$(grep -h '^check_views.tcl: slow FAIL the LEF reader' $(VIEWS_SELFTEST)/bad_lef/views_slow.log)"
+	@$(MAKE) --no-print-directory $(VIEWS_SELFTEST)/slow_libs/part_views_fast.log VIEWS_LOGS=$(VIEWS_SELFTEST)/slow_libs \
+		PART_VIEWS_DIR=$(VIEWS_SELFTEST)/slow_libs > $(VIEWS_SELFTEST)/slow_libs.log 2>&1 || \
+		{ echo "selftest: the partition views check did not run"; exit 1; }
+	@grep -q '^check_views_netlist.tcl: hb_part fast FAIL [0-9]* of [0-9]* figures differ' $(VIEWS_SELFTEST)/slow_libs/part_views_fast.log || \
+		{ echo "selftest: partition views check passed a fast view of slow libraries"; exit 1; }
+	@echo "selftest: $$(grep -h '^check_views_netlist.tcl: hb_part fast FAIL' $(VIEWS_SELFTEST)/slow_libs/part_views_fast.log)"
 
 include tools/handoff.mk
