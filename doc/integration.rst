@@ -440,6 +440,15 @@ changes during the copy. The corners are slow (1.08 V, 125 C), typical
 -55 C). The standard-cell Liberty that every view and check reads is the
 stock platform's release 0.1.3, the one that sign-off reads.
 
+A Liberty view must be timed with the same derates on its instance as
+the rest of the chip (early 0.95 and late 1.05 on cell and net delays).
+Its clock-to-output arcs hold delays without derates, one table for early
+and late, and take the derates of the session that reads them. Its setup
+and hold arcs, which delay derates do not touch, hold the derated delays
+of the level already. Timed so, each view agrees with its extracted
+netlist (``make check-views``). A view taken out of the derates reads its
+outputs about 5% early in setup and 5% late in hold.
+
 The views, what makes them and what reads them back are listed below.
 
 .. list-table::
@@ -471,8 +480,12 @@ The views, what makes them and what reads them back are listed below.
      - Block: ``make check-views``, which times the view alone against the
        functional budgets and compares each input's setup and hold slack
        with the block's sign-off per-port slacks, within 10 ps at light
-       inputs. Partition: the block's layout flow, sign-off, clock check
-       and hand-off SDC sessions.
+       inputs. Partition: ``make check-views``, which times the view and
+       the partition's netlist with the same SPEF under the same plain
+       constraints and compares every port's arrival (outputs) and setup
+       and hold slack (inputs), within 15 ps. The partition view is also
+       read by the block's layout flow, sign-off, clock check and hand-off
+       SDC sessions.
        Flat timing (``make check-flat-timing``) times the same block with
        the partition's netlist and parasitics in its place.
    * - Netlist
