@@ -58,6 +58,7 @@ include scripts/timing.mk
 include tools/timing.mk
 include scripts/ci.mk
 include scripts/size.mk
+include scripts/power.mk
 include scripts/release.mk
 include scripts/handoff.mk
 include tools/views_top.mk
