@@ -10,6 +10,11 @@ KINDS_LEFS_hb_part = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcel
 KINDS_LEFS_hb_top  = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(KIT_DIR)/lef/$(TOP_MEMORY).lef $(PART)/views/hb_part.lef
 
+# Placed cells may not grow past release 1.0's layouts, so that a power
+# change is not paid for in cells
+KINDS_MAX_hb_part ?= 24926
+KINDS_MAX_hb_top  ?= 32485
+
 .PHONY: cell-kinds
 
 cell-kinds: $(SIZE_OUT)/hb_part_kinds.txt $(SIZE_OUT)/hb_top_kinds.txt
@@ -21,3 +26,7 @@ $(SIZE_OUT)/%_kinds.txt: build/%/final.def scripts/cell_kinds.tcl
 	$(LAYOUT_SCRIPT) -no_init scripts/cell_kinds.tcl > $(SIZE_OUT)/$*_kinds.log 2>&1 \
 		|| (grep -E '^(FAIL|Error)' $(SIZE_OUT)/$*_kinds.log; exit 1)
 	cat $@
+	@placed=$$(sed -n 's/^Placed cells, fill and macros out *\([0-9,]*\) .*/\1/p' $@ | tr -d ,); \
+	test -n "$$placed" || { echo "cell-kinds: no placed-cell count in $@"; rm -f $@; exit 1; }; \
+	if [ $$placed -gt $(KINDS_MAX_$*) ]; then echo "cell-kinds: $* FAIL $$placed placed cells, more than $(KINDS_MAX_$*)"; rm -f $@; exit 1; fi; \
+	echo "cell-kinds: $* PASS $$placed placed cells, at most $(KINDS_MAX_$*)"
