@@ -249,3 +249,70 @@ run that fails on the design as it stood and passes on the fix.
      - A read-back check of the block's views against its sign-off
      - ``make check-views`` and its self-test on a slow view written with
        the fast libraries (release run)
+
+4 Review of the Clock-Gating Plan
+=================================
+
+The plan to gate the registers that load on an enable (power run record
+01) was reviewed from the requirements and the plan alone, before the RTL
+changed. The faults it showed are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The partition's gates take ``scan_en`` or ``test_mode``. In capture,
+       with ``test_mode`` high, every new gate is open, so an enable stuck
+       at 0 or 1 gives the same capture and escapes.
+     - Moderate
+     - The new partition gates take ``scan_en`` alone, as the block's do
+     - Scan flush of every chain (``make check-scan-part``,
+       ``check-scan-top``)
+   * - R24
+     - An enable from the pairing decision or the merge's head selection
+       reaches the gate's latch, which is clocked ahead of its registers,
+       so the loop loses the gate's clock advance and the latch setup.
+     - Moderate
+     - Every new gate is driven from registers with at most a compare
+       after them. The exact condition stays in the data multiplexer, and
+       the merge's head registers are not gated.
+     - Sign-off timing at the slow corner (release 1.1 record)
+   * - R25
+     - A ring history that clears its valid flags only at an insert keeps
+       a hit valid across a whole wrap of the time stamps, and a write
+       index that wraps at 31 loses every 32nd hit.
+     - Serious
+     - The idle clear after 256 cycles without a hit stays outside the
+       gates, and the write index wraps at 30.
+     - ``top:workload``, ``top:cluster`` and ``top:random_load``
+   * - R26
+     - ``port_data`` gets an enable that it did not have. A reader that
+       does not look at ``port_valid`` would see the last valid word.
+     - Minor
+     - Its readers are the FIFO entries, written with ``port_valid``, and
+       the head word, read while the channel requests. It keeps its reset.
+     - ``part:edge_rate`` and the partition bench's other runs
+   * - R27
+     - The release slots and the read words are open on half the cycles
+       or more at one edge a cycle, so the planned savings were too high.
+     - Minor
+     - Savings recomputed with each gate's open share, and
+       ``u_calib.table_word`` left ungated
+     - Power run record 01, section 4
+   * - R28
+     - ``edge_rate`` barely reads the calibration table (0.007 mW), so its
+       power says nothing of calibration.
+     - Minor
+     - None: the judged run is the locked bench's. The figure is stated.
+     - Power run record 01
+   * - R29
+     - A counter gated on its event alone would miss a clear or a write.
+     - Minor
+     - None needed: the event counters have no clear and no write.
+     - ``part:config``
