@@ -63,3 +63,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to scan flip-flops and stitched into four chains during layout"
+
+# --------------------------------------------------------------------------
+# Power goal
+# --------------------------------------------------------------------------
+
+# Power of the edge_rate run, after clock gating (release 1.0: 26.74 mW)
+[[goal]]
+figure = "power_mw"
+max    = 22.0

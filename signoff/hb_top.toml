@@ -42,6 +42,15 @@ gds  = "build/hb_part/orfs/results/ihp-sg13g2/hb_part/base/6_final.gds"
 lib  = { slow = "build/hb_part/views/hb_part_slow.lib", typical = "build/hb_part/views/hb_part_typ.lib", fast = "build/hb_part/views/hb_part_fast.lib" }
 
 # --------------------------------------------------------------------------
+# Power goal
+# --------------------------------------------------------------------------
+
+# Power of the workload run with the partitions at their own runs (release 1.0: 140.02 mW)
+[[goal]]
+figure = "power_mw"
+max    = 118.0
+
+# --------------------------------------------------------------------------
 # Rule decks
 # --------------------------------------------------------------------------
 
