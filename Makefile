@@ -103,7 +103,7 @@ $(PART)/stamp/place.sha: $(PART)/floorplan.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/floorplan.sha flow/common/scan_stitch.tcl
 
 $(PART)/stamp/cts.sha: $(PART)/place.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/pre_cts.tcl flow/common/post_cts.tcl
+	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ungated.tcl
 
 $(PART)/stamp/grt.sha: $(PART)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/cts.sha flow/common/pre_grt.tcl

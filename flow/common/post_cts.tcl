@@ -12,7 +12,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Each free memory clock pin joins the nearest leaf net that drives registers
 # and still has room under the fanout limit of 8, so that it sees the same
-# insertion delay as the registers beside it.
+# insertion delay as the registers beside it. Leaves behind a clock gate
+# are passed over, since their clock stops.
+source flow/common/ungated.tcl
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -34,7 +36,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$register_leaf} continue
+  if {!$register_leaf || ![hb_ungated_net $net]} continue
   lassign [[$driver getInst] getLocation] x y
   lappend leaves [list $net $x $y $sinks]
 }

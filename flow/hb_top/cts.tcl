@@ -15,7 +15,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # the fanout limit of 8, so that it is clocked with the registers around it.
 # The pclk tree also has leaves in the band, so a leaf's clock is checked.
 # Clock gates are sequential cells too, and the tree reaches them early, so
-# a leaf qualifies only if it drives flip-flops alone.
+# a leaf qualifies only if it drives flip-flops alone, and only if no clock
+# gate lies above it.
+source flow/common/ungated.tcl
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -36,7 +38,7 @@ foreach net [$block getNets] {
       set register $term
     }
   }
-  if {$driver eq "" || !$flops || $register eq "" || $sinks >= 8} continue
+  if {$driver eq "" || !$flops || $register eq "" || $sinks >= 8 || ![hb_ungated_net $net]} continue
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   set clocks [get_property [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]] clocks]
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue

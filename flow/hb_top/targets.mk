@@ -70,7 +70,7 @@ $(TOP)/stamp/place.sha: $(TOP)/floorplan.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/common/scan_stitch.tcl flow/hb_top/check_grid.tcl
 
 $(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl flow/common/ungated.tcl
 
 $(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha flow/hb_top/post_grt.tcl
