@@ -537,10 +537,11 @@ The gaps known at the time of writing are listed below.
    * - The kit's extra rule decks, block
      - The block's sign-off sets ``decks.extra_rules = false``, as the
        command's own release bar does above 10,000 cells. ``make
-       drc-extra-top`` runs them on the block alone. On the release
-       layout its main decks and four of the six extra decks found
-       nothing. The front-end and latch-up decks had not ended when these
-       notes were written (release record, section 4).
+       drc-extra-top`` runs them on the block alone, with the partitions'
+       contents left out as in every block run of the command. On the
+       release layout its main decks and four of the six extra decks found
+       nothing. The front-end and latch-up decks are recorded in the
+       release 1.0.1 record, section 4.
    * - Insertion delay at the typical corner
      - ``make check-clocks`` times the slow and fast corners only.
    * - Scan capture

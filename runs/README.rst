@@ -160,6 +160,16 @@ cells and macros.
      - --
      - --
      - --
+   * - ``hb_part`` 08, timing views against the extracted netlist (no
+       layout change)
+     - a165263
+     - GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 2 Sign-off Runs
 ===============
@@ -179,11 +189,15 @@ Run                                Commit      Verdict
 ``hb_top`` ``make record``         501c2ff     15 figures recorded (figure checks alone)
 ``hb_part`` ``--release``          b937aa1     SIGNOFF PASS, 30 checks passed (release 1.0 run)
 ``hb_top`` ``--release``           b937aa1     SIGNOFF PASS, 31 checks passed (release 1.0 run)
+``hb_part`` ``--release``          690b1f5     SIGNOFF PASS, 30 checks passed (release 1.0.1 run)
+``hb_top`` ``--release``           690b1f5     SIGNOFF PASS, 31 checks passed (release 1.0.1 run)
 =================================  ==========  ==================================================
 
 3 Records
 =========
 
-The records are the files ``hb_part_NN_*.rst`` and ``hb_top_NN_*.rst`` in
-this folder, and ``release_1_0.rst`` for the release run. Each gives the cause seen in the reports, the fix, the figures
-before and after, and what was not checked.
+The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
+``power_NN_*.rst`` in this folder, and ``release_1_0.rst`` and
+``release_1_0_1.rst`` for the release runs. Each gives the cause seen in
+the reports, the fix, the figures before and after, and what was not
+checked.

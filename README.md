@@ -13,11 +13,12 @@ framing, a 256x64 output buffer and an APB register file.
 The routed block, L-shaped with the serializer's notch at the upper right:
 three partitions on the bottom row, the fourth above the band, the top's
 logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
-of commit b937aa1).
+of commit b937aa1, whose DEF release 1.0.1 rebuilt byte for byte).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run (section Release 1.0) unless the Run
-column names another; `runs/README.rst` keeps every run.
+figure comes from the release run of release 1.0.1 (commit 690b1f5, section
+Release 1.0.1) unless the Run column names another; `runs/README.rst` keeps
+every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,36 +46,36 @@ column names another; `runs/README.rst` keeps every run.
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
 | Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.1% | release run |
 | Mutants caught, all and control | >= 86.7%, >= 70% | partition 96.7%, 90.0%; block 90.0%, 90.0% | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps at light inputs | 4 SDCs within 1 ps; Liberty at most 9.1 ps above sign-off at any corner, 2 of 2,022 slacks more than 10 ps below at slow (allowed: 1%) | `make handoff`, `make check-views`, release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty at most 9.1 ps above sign-off at any corner, 2 of 2,022 slacks more than 10 ps below at slow (allowed: 1%); partition Liberty -8.2 to +11.5 ps at the inputs and -1.9 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 was run on commit b937aa1 and is tagged `v1.0`. From a fresh
-clone of that commit with an empty build folder, `make signoff` built both
-levels, ran the sign-off command at each with the release bars (`signoff
-run ... --release`), wrote the hand-off views and ran every own check
-(`runs/release_1_0.rst`).
+Release 1.0.1 is commit 690b1f5. From a fresh clone of that commit with an
+empty build folder, `make signoff` built both levels, ran the sign-off
+command at each with the release bars (`signoff run ... --release`), wrote
+the hand-off views and ran every own check (`runs/release_1_0_1.rst`).
+Both levels passed every check with the release bars (SIGNOFF PASS
+hb_part, 30 checks, and SIGNOFF PASS hb_top, 31 checks), the hand-off's
+four SDC read-backs and all 13 own checks passed, and the run took 50 min
+19 s. Its DEFs equal release 1.0's byte for byte.
 
-Signed off: both levels passed every check of the sign-off command with
-the release bars (SIGNOFF PASS hb_part, 30 checks, and SIGNOFF PASS
-hb_top, 31 checks, the block's `levels` check reading the partition's
-report), with the outline goals met and the main figures within 2% of
-`runs/signoff.csv`. The run took 49 min 41 s, and the hand-off's four SDC
-read-backs and all 13 own checks passed after it. The tag marks the commit
-that adds this README, the release record and the integration notes to the
-run's commit (b937aa1). Nothing that the run reads changed; the cell-count
-script, which the run does not call, now also passes inverter pairs ahead
-of a port buffer.
+Release 1.0.1 adds to release 1.0 a read-back of the partition's timing
+views against its extracted netlist at each corner (`make check-views`,
+`runs/hb_part_08_view_outputs.rst`). The views were right: the 0.21 ns
+that an earlier comparison found at `cfg_rdata` came from that comparison,
+which lost the port nets' wire delay. A view is timed with the chip's
+derates on its instance (integration notes, section 9).
+
+The previous release, 1.0, is commit b937aa1 (`runs/release_1_0.rst`).
+The repository carries no tags; each release is named by its commit.
 
 Left out or open:
 
 - The kit's extra rule decks at the block. The release bar leaves them out
-  above 10,000 cells, as at both levels here. Run alone on the same block
-  layout (`make drc-extra-top`), the main and four of the six extra decks
-  found nothing. The other two (extra0 and extra4, the front-end and
-  latch-up decks) had run for 2 h 37 min without ending when this was
-  written (`runs/release_1_0.rst`, section 4). The partition's extra rules passed
-  in its whole run of commit b59d3aa on the same layout.
+  above 10,000 cells, as at both levels here. `make drc-extra-top` on the
+  same block layout is recorded in `runs/release_1_0_1.rst`, section 4.
+  The partition's extra rules passed in its whole run of commit b59d3aa on
+  the same layout.
 - The density rules, at both levels, since no metal fill is drawn.
 - `signoff/pending` is empty, and no locked limit was found to misstate
   the requirements.
@@ -97,10 +98,10 @@ registers without reset read only behind flags the reset clears, a stuck
 slot choice past a bucket's count). A clock gate's test enable stuck at 0
 survives the RTL bench, and the scan flush's self-test shows it instead. A
 lost falling edge can still yield one hit with the wrong width before
-pairing is back in step. The partition's fast view reads hold at
-`cfg_rdata` and `cfg_ready` up to 0.21 ns above its extracted netlist (block
-run record 06). The view read-back differs from sign-off by 9 to 10 ps at
-`scan_in[19]`, a cause not traced. The broadcast write of
+pairing is back in step. The block's view read-back differs from sign-off
+by 9 to 10 ps at `scan_in[19]`, where the view equals the extracted netlist,
+so the difference lies in the check's rebuilding of sign-off's reference
+arrival, which was not traced further. The broadcast write of
 `PART_DELIVERY_DELAY` ends on the addressed partition's answer, which
 relies on the four partitions answering a register write in the same
 cycle. After a burst the calendar drain can fall tens of ticks behind its
@@ -138,8 +139,9 @@ disk.
 | `make record` | The main figures of both levels written to `runs/signoff.csv` |
 | `make signoff` | Both levels to GDS, sign-off with the release bars, hand-off and every own check |
 | `make check-flat-timing check-clocks` | Flat timing and clock arrivals across the hierarchy |
-| `make check-views` | The block's Liberty and LEF read back against its sign-off |
+| `make check-views` | The block's Liberty and LEF read back against its sign-off, and the partition's Liberty against its extracted netlist |
 | `make cell-kinds` | Each level's placed cells counted by kind |
+| `make power-breakdown` | Sign-off power of both levels by unit, kind and register group |
 | `make drc-extra-top` | The block's DRC with the kit's extra rules, outside sign-off (hours) |
 | `make check-area-markers` | Minimum-area markers of that run, measured on the whole GDS |
 | `make ci` | The CI steps (the test command of `.ci/run`) |
