@@ -155,9 +155,11 @@ output buffer, which counts them too. The trailer reports every loss.
 Clustering compares each hit with the 31 hits merged before it. The window
 is shorter than a tick and each partition releases at most four hits a tick,
 so no more than 31 earlier hits can lie within it, and the comparison is
-exact. Entries older than the previous tick are dropped as each hit enters,
-and the history is cleared after 256 cycles without a hit, so a stamp a
-whole wrap old is never taken for a recent one.
+exact. The history is a ring of 31 entries, and each hit overwrites the
+oldest one, so only one entry is written a hit. Entries older than the
+previous tick are dropped as each hit enters, and the history is cleared
+after 256 cycles without a hit, so a stamp a whole wrap old is never taken
+for a recent one.
 
 The time base is loaded by the first ``frame_sync`` after a core reset, which
 must mark coarse count 0. Frames are half a wrap long, so a sync at coarse
@@ -199,12 +201,26 @@ pitch and offset straight over them. Metal5 straps cross the SRAMs' Metal4
 supply pins. The static IR-drop limit of 3% per rail is split into 2.0%
 inside a partition and 1.0% in the top, because the drops add.
 
+Registers that load only on an enable sit behind clock gates, grouped by
+the enable: the partition's channel FIFO entries, port words, FIFO
+pointers, pairing state and last trailing times (one gate a channel), its
+calendar fill counters (one gate for eight buckets), release slots, read
+words, event counters and read answer, and the top's merge FIFO entries,
+stream input words, cluster history entries and output-buffer second word.
+Each gate's enable is taken from registers, with at most a compare after
+them, and the exact load condition stays in the registers' data
+multiplexer. Every gate also opens while reset is asserted, so a reset
+held from power-up clears its registers at the first clock edges. The
+SRAMs are enabled only for an access.
+
 Every flip-flop is a scan flip-flop, including the SRAMs' capture registers.
 A partition has 4 chains. The top has 3 ``core_clk`` chains and 1 ``pclk``
 chain, and passes ``scan_in[15:0]`` and ``scan_out[15:0]`` to the 16
 partition chains. No chain mixes clocks or ends on a synchronizer's first
 stage. Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with
-``scan_en`` on the test enable. In ``test_mode`` the reset synchronizers are
+``scan_en`` on the test enable. The partition's channel FIFO, walk and
+configuration gates take ``scan_en`` or ``test_mode``, and all later gates
+take ``scan_en`` alone, so that capture sees their enables. In ``test_mode`` the reset synchronizers are
 bypassed. The SRAMs' BIST inputs are tied inactive, and ``A_DLY`` and
 ``B_DLY`` are tied high.
 
