@@ -236,3 +236,28 @@ one cell for every 2.6 registers because it reaches across the L to the
 partitions' clock pins and the SRAMs. Most of the top's hold buffers sit
 between scan flip-flops, where only a clock-to-output delay stands against
 the 0.15 ns hold margin.
+
+8 Power
+=======
+
+Power is judged by sign-off's power check at the typical corner in the
+func mode, with extracted parasitics: the partition on its bench's
+``edge_rate`` run (one edge a cycle over its 16 channels) and the block on
+its ``workload`` run, which counts each partition at its own run's power.
+The goals, set in each level's own sign-off configuration, and the
+figures of release 1.1's layouts (power run record 02) are listed below.
+
+==========================  ============  ============  ============
+Level                       Goal          Release 1.0   Release 1.1
+==========================  ============  ============  ============
+``hb_part``                 22.0 mW       26.74 mW      12.91 mW
+``hb_top``                  118.0 mW      140.02 mW     77.89 mW
+==========================  ============  ============  ============
+
+Registers that load only on an enable are gated by group. A register
+whose data never moves still draws 4.46 uW at 104 MHz on its clock alone,
+so a group of 20 registers that loads one cycle in 16 saves about 80 uW
+behind one gate, whose own draw is about 2 uW. The block's 77.89 mW are
+four partitions (51.66 mW), the two output-buffer SRAMs (10.42 mW), the
+top's registers and gates (8.66 mW), its clock tree (3.61 mW), logic
+(1.92 mW) and layout buffers (1.62 mW).
