@@ -144,20 +144,27 @@ set_output_delay 0 -clock $clock [all_outputs]
 # --------------------------------------------------------------------------
 
 # Outputs: arrival by edge and path type. Inputs: worst slack by edge and
-# path type, from the port.
+# path type, from the port. The timer returns a path for each path group,
+# and an input such as the reset reaches both the recovery checks and the
+# clock gates' checks, so the worst over the groups is taken.
 proc port_figures {port} {
   set figures {}
   set direction [get_property $port direction]
   foreach type {min max} {
     foreach edge {rise fall} {
+      set values {}
       if {$direction eq "output"} {
-        set paths [find_timing_paths -path_delay $type -${edge}_to $port]
-        set value [expr {[llength $paths] ? [get_property [lindex $paths 0] arrival] : "none"}]
+        foreach path [find_timing_paths -path_delay $type -${edge}_to $port] {
+          lappend values [get_property $path arrival]
+        }
+        set pick [expr {$type eq "max" ? "max" : "min"}]
       } else {
-        set paths [find_timing_paths -path_delay $type -${edge}_from $port]
-        set value [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        foreach path [find_timing_paths -path_delay $type -${edge}_from $port] {
+          lappend values [get_property $path slack]
+        }
+        set pick min
       }
-      lappend figures $value
+      lappend figures [expr {[llength $values] ? [tcl::mathfunc::$pick {*}$values] : "none"}]
     }
   }
   return $figures
