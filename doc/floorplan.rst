@@ -3,9 +3,9 @@
 .. Sizes, pins, power grid and scan of the top
 .. ==========================================================================
 
-=========================
+==========================
 Hawksbill-HB Top Floorplan
-=========================
+==========================
 
 1 Outline
 =========
@@ -165,9 +165,9 @@ it.
 ==============================  ========  ==========
 Chain                           Clock     Flops
 ==============================  ========  ==========
-scan_in[16] to scan_out[16]     core_clk  1,693
-scan_in[17] to scan_out[17]     core_clk  1,693
-scan_in[18] to scan_out[18]     core_clk  1,693
+scan_in[16] to scan_out[16]     core_clk  1,695
+scan_in[17] to scan_out[17]     core_clk  1,695
+scan_in[18] to scan_out[18]     core_clk  1,694
 scan_in[19] to scan_out[19]     pclk      125
 ==============================  ========  ==========
 

@@ -9,8 +9,9 @@ Hawksbill-HB Integration Notes
 
 The block ``hb_top`` is a hardened macro that contains four copies of the
 hardened partition ``hb_part``. The layout figures in these notes were read
-from the layouts of release 1.0 (commit b937aa1, the release run of
-``runs/release_1_0.rst``), unless a table names another run.
+from the layouts of release 1.1 (commit 5e6ca26, the release run of
+``runs/release_1_1.rst``), unless a table names another run. The block's
+sign-off of that run failed on its mutants check alone.
 
 1 Outline and Partitions
 ========================
@@ -135,8 +136,8 @@ each level's workload power (report folders ``build/signoff/hb_part`` and
 ==========  =====  ==================  ==================
 Level       Share  VDD                 VSS
 ==========  =====  ==================  ==================
-Partition   2.0%   0.117% (1.40 mV)    0.087% (1.04 mV)
-Top         1.0%   0.061% (0.73 mV)    0.059% (0.71 mV)
+Partition   2.0%   0.045% (0.54 mV)    0.047% (0.57 mV)
+Top         1.0%   0.077% (0.93 mV)    0.059% (0.70 mV)
 ==========  =====  ==================  ==================
 
 4 Clocks and Port Timing
@@ -161,31 +162,32 @@ Skew spent on timing               At most 0.3 ns
 SRAM clock pins                    Off the net while the tree is built, then one
                                    ``sg13g2_buf_4`` per SRAM fed from the nearest
                                    ``core_clk`` leaf that drives flip-flops alone
+                                   and has no clock gate above it
 Hold margin in repair              0.15 ns
 Partition's own tree               Skew limit 0.15 ns, at most 8 sinks a leaf
 =================================  =============================================
 
 The clock arrivals were measured by ``make check-clocks`` in the release
-run, with sign-off's extracted parasitics of
-each level, and each pin's arrival taken midway between its early and late
-arrival. They are listed below in ns, as minimum, mean and maximum.
+1.1 run, with sign-off's extracted parasitics of each level, and each
+pin's arrival taken midway between its early and late arrival. They are
+listed below in ns, as minimum, mean and maximum.
 
 ======================================  ========  ======  =====================  =====================
 Sinks                                   Clock     Count   Slow                   Fast
 ======================================  ========  ======  =====================  =====================
-Top registers                           core_clk  5,079   1.921, 2.037, 2.254    0.836, 0.890, 0.959
-Top registers on port paths             core_clk  131     2.013, 2.090, 2.116    0.882, 0.922, 0.937
-Output-buffer SRAM clock pins           core_clk  4       2.287, 2.392, 2.498    1.003, 1.028, 1.053
-Partition clock pins                    core_clk  4       0.615, 0.659, 0.721    0.316, 0.329, 0.363
-Partition registers, timed flat         core_clk  17,388  1.910, 2.026, 2.157    0.922, 0.966, 1.037
-Partition registers, partition alone    core_clk  4,347   1.370, 1.437, 1.503    0.630, 0.661, 0.697
-Top registers                           pclk      125     0.499, 0.504, 0.509    0.220, 0.225, 0.230
+Top registers                           core_clk  5,084   2.596, 2.748, 2.956    1.141, 1.197, 1.269
+Top registers on port paths             core_clk  131     2.793, 2.846, 2.890    1.200, 1.218, 1.236
+Output-buffer SRAM clock pins           core_clk  4       3.072, 3.120, 3.168    1.306, 1.320, 1.335
+Partition clock pins                    core_clk  4       0.846, 0.897, 0.947    0.366, 0.398, 0.422
+Partition registers, timed flat         core_clk  17,388  2.449, 2.609, 2.853    1.082, 1.157, 1.291
+Partition registers, partition alone    core_clk  4,347   1.668, 1.769, 1.946    0.736, 0.779, 0.885
+Top registers                           pclk      125     0.661, 0.670, 0.675    0.289, 0.295, 0.299
 ======================================  ========  ======  =====================  =====================
 
-The top's registers span 0.333 ns at slow and 0.123 ns at fast. Timed
-flat, the four partitions' register means lie 0.010 to 0.060 ns from the
-top's register mean at slow and 0.063 to 0.112 ns at fast, against the
-0.5 ns that the check allows.
+The top's registers span 0.360 ns at slow and 0.128 ns at fast, and three
+quarters of them lie behind clock gates. Timed flat, the four partitions'
+register means lie 0.072 to 0.198 ns from the top's register mean at slow
+and 0.012 to 0.073 ns at fast, against the 0.5 ns that the check allows.
 
 The port budgets are the specification's and count from the clock arrival
 at the block's registers. They are listed below.
@@ -367,13 +369,13 @@ Chains                                           Clock     Flip-flops per chain
 ===============================================  ========  ===========================
 ``scan_in[4p+k]`` to ``scan_out[4p+k]``,         core_clk  1,087 (k = 0, 1, 2),
 partition ``p``, partition chain ``k``                     1,086 (k = 3)
-``scan_in[16]`` to ``scan_out[16]``              core_clk  1,693
-``scan_in[17]`` to ``scan_out[17]``              core_clk  1,693
-``scan_in[18]`` to ``scan_out[18]``              core_clk  1,693
+``scan_in[16]`` to ``scan_out[16]``              core_clk  1,695
+``scan_in[17]`` to ``scan_out[17]``              core_clk  1,695
+``scan_in[18]`` to ``scan_out[18]``              core_clk  1,694
 ``scan_in[19]`` to ``scan_out[19]``              pclk      125
 ===============================================  ========  ===========================
 
-The block has 20 chains and 22,592 scan flip-flops. Shift mode is entered
+The block has 20 chains and 22,597 scan flip-flops. Shift mode is entered
 with the pin states below, and both clocks then run at 40 ns (25 MHz).
 
 ================================  ===========  ===========

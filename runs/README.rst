@@ -170,6 +170,25 @@ cells and macros.
      - --
      - --
      - --
+   * - ``hb_part`` 09, clock gating, SRAM clocks on ungated leaves (power
+       record 02)
+     - 9144ce1
+     - GDS
+     - +0.306 (s)
+     - 0
+     - +0.110 (s)
+     - not read
+     - 0
+     - 471,104 (cells)
+   * - ``hb_top`` 08, clock gating and ring history (power record 02)
+     - 9144ce1
+     - GDS
+     - +0.342 (s)
+     - 0
+     - +0.129 (s)
+     - not read
+     - 0
+     - 563,170 (cells)
 
 2 Sign-off Runs
 ===============
@@ -191,13 +210,18 @@ Run                                Commit      Verdict
 ``hb_top`` ``--release``           b937aa1     SIGNOFF PASS, 31 checks passed (release 1.0 run)
 ``hb_part`` ``--release``          690b1f5     SIGNOFF PASS, 30 checks passed (release 1.0.1 run)
 ``hb_top`` ``--release``           690b1f5     SIGNOFF PASS, 31 checks passed (release 1.0.1 run)
+``hb_part`` ``--release``          9144ce1     SIGNOFF PASS, 30 checks passed (clock gating)
+``hb_part`` ``--release``          d60cc19     SIGNOFF PASS, 30 checks passed (first release 1.1 run)
+``hb_top`` ``--release``           d60cc19     FAIL: mutants only (first release 1.1 run)
+``hb_part`` ``--release``          5e6ca26     SIGNOFF PASS, 30 checks passed (release 1.1 run)
+``hb_top`` ``--release``           5e6ca26     FAIL: mutants only, 25 of 30 (release 1.1 run)
 =================================  ==========  ==================================================
 
 3 Records
 =========
 
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
-``power_NN_*.rst`` in this folder, and ``release_1_0.rst`` and
-``release_1_0_1.rst`` for the release runs. Each gives the cause seen in
-the reports, the fix, the figures before and after, and what was not
-checked.
+``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
+``release_1_0_1.rst`` and ``release_1_1.rst`` for the release runs. Each
+gives the cause seen in the reports, the fix, the figures before and
+after, and what was not checked.

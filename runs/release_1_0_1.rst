@@ -96,7 +96,7 @@ of hold across the partition boundary.
 
 ``make drc-extra-top`` was started at 16:27 on the block layout of this
 release (the same DEF, built in the working checkout), with four decks at
-a time. The decks' state at 17:36 is listed below (markers, and the
+a time. The decks' state at 19:35 is listed below (markers, and the
 deck's own run time where it has ended).
 
 =======================  =========  ====================================
@@ -104,12 +104,12 @@ Deck                     Markers    State
 =======================  =========  ====================================
 Main, front end          0          ended
 Main, wells              0          ended
-Main, back end                      running
+Main, back end           0          ended
 extra1                   0          ended after 2,614 s
 extra2                   0          ended after 808 s
 extra3                   0          ended after 957 s
 extra5                   0          ended after 561 s
-extra0 (front end)                  running since 16:39
+extra0 (front end)       0          ended after 10,443 s
 extra4 (latch-up)                   running since 16:39
 =======================  =========  ====================================
 

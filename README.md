@@ -16,39 +16,66 @@ logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
 of commit b937aa1, whose DEF release 1.0.1 rebuilt byte for byte).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 1.0.1 (commit 690b1f5, section
-Release 1.0.1) unless the Run column names another; `runs/README.rst` keeps
+figure comes from the release run of release 1.1 (commit 5e6ca26, section
+Release 1.1) unless the Run column names another; `runs/README.rst` keeps
 every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
-| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks; extra rule decks left out, as at any release of this size) | release run, `build/signoff/hb_top` |
+| Sign-off, block | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**: 30 checks pass, the mutants check fails (83.3%, 25 of 30 caught, against 85%); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
+| Power, partition (`edge_rate` run) | at most 22.0 mW | 12.91 mW (26.74 mW in release 1.0.1) | release run, goals |
+| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 77.89 mW, of which 4 x 12.91 mW in the partitions (140.02 mW in release 1.0.1) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
-| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.435 ns, block +0.507 ns | release run |
-| Hold, fast corner | slack >= 0 | partition +0.102 ns, block +0.119 ns | release run |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.435 ns, block +7.063 ns setup; hold as above | release run |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.511 ns, hold +0.102 ns, +0.182 ns across the partition boundary | `make check-flat-timing`, release run |
+| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.306 ns, block +0.342 ns | release run |
+| Hold, fast corner | slack >= 0 | partition +0.110 ns, block +0.129 ns | release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.343 ns, block +7.346 ns setup; hold as above | release run |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.307 ns, hold +0.121 ns, +0.151 ns across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
 | Loss with random arrivals at the same rate | counted | 0 ppm | block bench `random_load` |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.117%, block 0.061% (fed at the chip's TopMetal2 crossings) | release run |
-| Power, block workload at 104 MHz | reported | 140.02 mW, of which 4 x 26.74 mW in the partitions | release run |
-| Partition size | about 17,000 cells (est.) | 18,171 synthesized, 24,926 placed | release run, `make cell-kinds` |
-| Top size | about 14,500 cells (est.) | 19,630 synthesized, 32,485 placed | release run, `make cell-kinds` |
-| Utilization at the floorplan | partition sized at 52% | 51.4% (window 49% to 55%), 55.7% after placement | `make check-floorplan-part`, release run |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.047%, block 0.077% (fed at the chip's TopMetal2 crossings) | release run |
+| Partition size | about 17,000 cells (est.); placed cells at most release 1.0's 24,926 | 17,373 synthesized, 24,707 placed | release run, `make cell-kinds` |
+| Top size | about 14,500 cells (est.); placed cells at most release 1.0's 32,485 | 17,465 synthesized, 30,459 placed | release run, `make cell-kinds` |
+| Utilization at the floorplan | partition sized at 52% | 51.1% (window 49% to 55%), 55.0% after placement | `make check-floorplan-part`, release run |
 | Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
-| core_clk insertion delay at the block's registers | reported for integration | mean 2.037 ns slow, 0.890 ns fast; partitions' registers 1.977 to 2.091 ns slow | `make check-clocks`, release run |
-| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.060 ns worst at slow, 0.112 ns at fast | `make check-clocks`, release run |
-| Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,693, 125 (pclk) | `make check-scan-top`, release run |
+| core_clk insertion delay at the block's registers | reported for integration | mean 2.748 ns slow, 1.197 ns fast; partitions' registers 2.449 to 2.853 ns slow | `make check-clocks`, release run |
+| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.198 ns worst at slow, 0.073 ns at fast | `make check-clocks`, release run |
+| Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk) | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
-| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.1% | release run |
-| Mutants caught, all and control | >= 86.7%, >= 70% | partition 96.7%, 90.0%; block 90.0%, 90.0% | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty at most 9.1 ps above sign-off at any corner, 2 of 2,022 slacks more than 10 ps below at slow (allowed: 1%); partition Liberty -8.2 to +11.5 ps at the inputs and -1.9 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
+| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.2% | release run |
+| Mutants caught, all and control | >= 86.7% (26 of 30), >= 70% | partition 96.7%, 85.0%; block **83.3%**, 80.0% | release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -0.3 to +5.9 ps setup and -6.5 to -0.8 ps hold at slow, none more than 10 ps off at any corner; partition Liberty -7.6 to +13.2 ps at the inputs and -2.2 to +1.6 ps at the outputs | `make handoff`, `make check-views`, release run |
 
-## Release 1.0.1
+## Release 1.1
+
+Release 1.1 is commit 5e6ca26. It keeps the function, outline, pins,
+clocks and targets of release 1.0.1 and puts the registers that load on
+an enable behind clock gates: the partition's port words, FIFO pointers,
+pairing state, calendar fill counters, release slots, read words and
+counters, and the top's cluster history (now a ring of 31 gated entries),
+stream input words and output buffer's second word
+(`runs/power_01_breakdown.rst`, `runs/power_02_clock_gating.rst`). The
+partition fell from 26.74 to 12.91 mW and the block from 140.02 to
+77.89 mW.
+
+From a fresh clone of that commit with an empty build folder, `make
+signoff` passed the partition with the release bars (SIGNOFF PASS, 30
+checks) and stopped at the block: SIGNOFF FAIL, with 30 checks passed
+and the mutants check failed. `make handoff own-checks` then completed
+the hand-off (four SDC read-backs within 1 ps) and all 13 own checks in
+the same clone, 51 min 12 s in all (`runs/release_1_1.rst`).
+
+The block's benches catch 25 of 30 drawn mutants, one short of the bar.
+The new survivors lie in the rewritten registers, and the testbench is
+locked for this change, so they are listed with their reasons in the
+release record and in `signoff/pending` rather than answered by new
+tests. Release 1.1 is therefore not signed off at the block. CI, which
+runs without the release bars, passes with the block OPEN on that item.
+
+## Release 1.0.1 (previous)
 
 Release 1.0.1 is commit 690b1f5. From a fresh clone of that commit with an
 empty build folder, `make signoff` built both levels, ran the sign-off
@@ -77,8 +104,12 @@ Left out or open:
   The partition's extra rules passed in its whole run of commit b59d3aa on
   the same layout.
 - The density rules, at both levels, since no metal fill is drawn.
-- `signoff/pending` is empty, and no locked limit was found to misstate
-  the requirements.
+- `signoff/pending` was empty at release 1.0.1, and no locked limit was
+  found to misstate the requirements.
+
+Release 1.1 leaves the same items out: the block's extra rule decks, whose
+run on the release 1.1 layout is recorded in `runs/release_1_1.rst`,
+section 4, and the density rules.
 
 The hand-off views come from `make handoff`, which writes each level's
 GDS, LEF, Liberty at the slow, typical and fast corners, netlist, sign-off
@@ -91,11 +122,14 @@ with what made it and what read it back.
 
 ## Known weaknesses
 
-Mutants that no port shows survive at the block (a calendar entry time
+The block's mutants check fails at release 1.1 (25 of 30 caught, bar
+26): besides the survivors of earlier releases (a calendar entry time
 without reset, `apb_pslverr` and `apb_prdata` outside an access, the
-cluster stage's ready at a frame boundary) and at the partition (two
-registers without reset read only behind flags the reset clears, a stuck
-slot choice past a bucket's count). A clock gate's test enable stuck at 0
+cluster stage's ready at a frame boundary), the locked testbench shows
+neither a 4-unit error in one channel's last trailing time nor the output
+buffer's second word without reset, and two control mutants of the new
+gate enables survive. At the partition, registers without reset read only
+behind flags the reset clears and a stuck slot choice survive. A clock gate's test enable stuck at 0
 survives the RTL bench, and the scan flush's self-test shows it instead. A
 lost falling edge can still yield one hit with the wrong width before
 pairing is back in step. The block's view read-back differs from sign-off
@@ -107,7 +141,11 @@ relies on the four partitions answering a register write in the same
 cycle. After a burst the calendar drain can fall tens of ticks behind its
 due time, and the specification does not bound how long it takes to catch
 up. The top's cell count exceeds its estimate, mostly by the 31-hit
-cluster history and the repair that carries long wires across the L.
+cluster history and the repair that carries long wires across the L. With
+the clock gates, the insertion delay at the block's registers rose by
+0.71 ns at slow, a cause not traced. The partition's power is judged at
+one edge a cycle, which barely reads the calibration table, and the block
+counts each partition at that run's power.
 
 ## Documents
 
