@@ -13,7 +13,8 @@ framing, a 256x64 output buffer and an APB register file.
 The routed block, L-shaped with the serializer's notch at the upper right:
 three partitions on the bottom row, the fourth above the band, the top's
 logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
-of commit b937aa1, whose DEF release 1.0.1 rebuilt byte for byte).
+of release 1.1, commit 5e6ca26, from a working checkout whose DEF equals the
+release run's).
 
 The targets and the figures measured against them are listed below. Every
 figure comes from the release run of release 1.1 (commit 5e6ca26, section
