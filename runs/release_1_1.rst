@@ -80,10 +80,14 @@ byte). The partition's power fell by 13.83 mW, of which 10.32 mW in its
 registers and 2.75 mW in its clock tree. The block's own cells fell by
 6.81 mW, of which 4.96 mW in its registers (4.04 mW in the cluster
 stage) and 1.88 mW in its clock tree. The insertion delay at the block's
-registers rose by 0.71 ns at slow, with three quarters of them now behind
-gates. The cause in the tree builder's choices was not traced. The
-partitions' registers stay within 0.198 ns of the top's mean (bound
-0.5 ns), and every setup and hold figure above is met.
+registers rose by 0.71 ns at slow (mean 2.037 to 2.748 ns). Inside the
+partition, where 3,887 of 4,347 registers now sit below a gate and its
+buffers, the mean arrival rose from 1.437 to 1.769 ns. The top's tree is
+balanced against the partitions' latency from their views, so it
+followed: the partitions' clock pins moved from 0.659 to 0.897 ns and the
+top's registers with them. The partitions' registers stay within
+0.198 ns of the top's mean (bound 0.5 ns), and every setup and hold
+figure above is met.
 
 The view read-back gave, against the block's sign-off at light inputs,
 -0.3 to +5.9 ps of setup and -6.5 to -0.8 ps of hold at slow, and the

@@ -144,7 +144,8 @@ due time, and the specification does not bound how long it takes to catch
 up. The top's cell count exceeds its estimate, mostly by the 31-hit
 cluster history and the repair that carries long wires across the L. With
 the clock gates, the insertion delay at the block's registers rose by
-0.71 ns at slow, a cause not traced. The partition's power is judged at
+0.71 ns at slow, because the partition's own tree is deeper below its
+gates and the top's tree is balanced against it. The partition's power is judged at
 one edge a cycle, which barely reads the calibration table, and the block
 counts each partition at that run's power.
 
