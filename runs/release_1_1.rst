@@ -146,8 +146,39 @@ DEF. Two earlier starts on the same layout, at 17:13 and 18:35, were
 stopped after a few minutes, because with two such runs and the release
 run the machine's 47 GB of memory fell to 1 GB free. On release 1.0.1's
 layout the same decks took up to 10,443 s (front end), and the latch-up
-deck had run more than 3 hours. At 19:35 the run was still assembling
-its checked layout, and no deck had ended.
+deck had run more than 3 hours. The decks' state at 20:52 is listed below
+(markers, and the deck's own run time where it has ended).
+
+=======================  =========  ====================================
+Deck                     Markers    State
+=======================  =========  ====================================
+Main, front end          0          ended after 544 s
+Main, wells              0          ended after 925 s
+Main, back end           0          ended after 493 s
+extra1                   0          ended after 2,669 s
+extra2                   0          ended after 875 s
+extra3                   0          ended after 990 s
+extra5                   3          ended after 571 s
+extra0 (front end)                  running since 19:45
+extra4 (latch-up)                   running since 19:45
+=======================  =========  ====================================
+
+The three markers of extra5 are minimum-area markers (two M4.d, one
+M5.d) at y = 1,195.6 to 1,197.6 um, just inside the top edge of
+``u_part2`` and ``u_part3``, on polygons that the command's cut of each
+partition to its edge region splits. Measured whole on the block's GDS
+(``make check-area-markers``), they are 9.289, 0.1449 and 30.427 um2,
+against the rule's 0.144 um2:
+
+::
+
+   PASS  M4.d at (3752.775, 1195.595): 9.2890 um2 whole, minimum 0.1440
+   PASS  M4.d at (2487.015, 1196.900): 0.1449 um2 whole, minimum 0.1440
+   PASS  M5.d at (2507.720, 1195.640): 30.4270 um2 whole, minimum 0.1440
+
+They are therefore no layout error, and the layout scripts are unchanged.
+The release's own sign-off, whose main decks found nothing, does not run
+the extra decks.
 
 5 Not Checked
 =============
