@@ -96,8 +96,10 @@ of hold across the partition boundary.
 
 ``make drc-extra-top`` was started at 16:27 on the block layout of this
 release (the same DEF, built in the working checkout), with four decks at
-a time. The decks' state at 19:35 is listed below (markers, and the
-deck's own run time where it has ended).
+a time. The run ended at 19:39, after 3 h 14 min, with the drc check in
+error: the command stopped the latch-up deck after 180 minutes, its
+time-out of 60 minutes times the default patience of 3. Every other deck
+ended, and none found a marker. The decks are listed below.
 
 =======================  =========  ====================================
 Deck                     Markers    State
@@ -110,12 +112,15 @@ extra2                   0          ended after 808 s
 extra3                   0          ended after 957 s
 extra5                   0          ended after 561 s
 extra0 (front end)       0          ended after 10,443 s
-extra4 (latch-up)                   running since 16:39
+extra4 (latch-up)                   stopped by the command after 180 min
 =======================  =========  ====================================
 
-The command sends each extra deck's log to ``/dev/null``, so a deck's log
-stays empty until it ends and the rule that it is on can't be read while
-it runs.
+The command sends each extra deck's log to ``/dev/null`` and the deck
+prints its rules only when it ends, so the latch-up deck's log is empty
+and the rule it stood on when it was stopped is not known. The front-end
+deck's log, written at its end, lists its rules but not their times. The
+extra-rule configuration now sets a patience of 5, so that a later run
+gives each deck 300 minutes.
 
 The command's block layout already leaves out the partitions' contents.
 Its checked GDS holds no Activ, GatPoly, NWell or Metal1 shape inside any

@@ -142,12 +142,14 @@ item stands in ``signoff/pending``.
 
 ``make drc-extra-top`` was started at 19:29 on the block layout of this
 release, built in a working checkout of the same commit with the same
-DEF. Two earlier starts on the same layout, at 17:13 and 18:35, were
-stopped after a few minutes, because with two such runs and the release
-run the machine's 47 GB of memory fell to 1 GB free. On release 1.0.1's
-layout the same decks took up to 10,443 s (front end), and the latch-up
-deck had run more than 3 hours. The decks' state at 20:52 is listed below
-(markers, and the deck's own run time where it has ended).
+DEF. Two earlier starts on the same layout were stopped: the one at 17:13
+when the machine's 47 GB of memory fell to 1 GB free with two such runs
+and a sign-off at once, and the one at 18:35 to keep memory for the
+release run. On release 1.0.1's layout the same decks took up to 10,443 s
+(front end), and the latch-up deck was stopped by the command after 180
+minutes. This run ended with the session, so its front-end and latch-up
+decks did not end. The decks' state at 21:45 is listed below (markers,
+and the deck's own run time where it has ended).
 
 =======================  =========  ====================================
 Deck                     Markers    State
@@ -159,8 +161,8 @@ extra1                   0          ended after 2,669 s
 extra2                   0          ended after 875 s
 extra3                   0          ended after 990 s
 extra5                   3          ended after 571 s
-extra0 (front end)                  running since 19:45
-extra4 (latch-up)                   running since 19:45
+extra0 (front end)                  not ended after 2 h 0 min
+extra4 (latch-up)                   not ended after 2 h 0 min
 =======================  =========  ====================================
 
 The three markers of extra5 are minimum-area markers (two M4.d, one

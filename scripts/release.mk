@@ -57,9 +57,11 @@ signoff:
 EXTRA_DRC    := build/so/top_drc_extra
 EXTRA_CONFIG := build/so/hb_top_extra.toml
 
+# The command stops a deck after 60 minutes times the patience. The
+# latch-up deck was stopped at 180 minutes, so this run gets 300.
 $(EXTRA_CONFIG): signoff/hb_top.toml
 	mkdir -p $(dir $@)
-	sed -e '/^\[decks\]/d' -e '/^extra_rules *=/d' $< > $@
+	sed -e '/^\[decks\]/d' -e '/^extra_rules *=/d' -e '/^include *=/a patience = 5' $< > $@
 
 drc-extra-top: $(EXTRA_CONFIG) gds-top
 	$(SIGNOFF) run $(EXTRA_CONFIG) --only drc -j 4 --out $(EXTRA_DRC)
