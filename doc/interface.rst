@@ -117,6 +117,13 @@ out of reset (``STATUS.core_ready`` = 0). Such an access ends without waiting
 for the core domain, within 4 ``pclk`` cycles. Writes to read-only registers
 are ignored without an error.
 
+``apb_prdata`` and ``apb_pslverr`` change only in the ``pclk`` cycle that
+ends a transfer, the one with ``apb_pready`` high. In every other cycle, wait
+states included, they hold the values of the last transfer's end, and an APB
+reset sets both to 0. A master that samples them outside a transfer therefore
+sees the last response: a read's data and error, or after a write its error
+and a data value that this specification does not define.
+
 3 Reset and Clocking
 ====================
 
@@ -330,6 +337,13 @@ partition's release waits while the FIFO is nearly full, so no hit is lost in
 the merge. The merge waits only while the framer writes a header or a
 trailer. A stall of the link does not hold the merge: it fills the output
 buffer, which then drops hits as section 5.2 says.
+
+From the merge to the link, a hit passes a pipeline of fixed length that
+holds it only while a word ahead of it is still to be sent. With
+``hit_ready`` high the words leave one a cycle, and a frame boundary adds its
+trailer and header words but no idle cycle: a hit alone in its bucket, with
+the drain on time, leaves the link a fixed number of cycles after its leading
+tick, or in the cycle after the link's previous word when that is later.
 
 4.8 Clustering
 --------------
@@ -577,5 +591,5 @@ calibration table word ``cfg_addr[9:0]``; ``cfg_addr[10]`` = 0 selects the
 register at byte offset ``4 * cfg_addr[9:0]`` of section 6.3. An address
 outside the map reads 0 and ignores writes, and the top answers the APB
 access with an error. A request ends within 8 cycles. ``cfg_rdata`` is
-defined only at the end of a read, and ``apb_prdata`` likewise only at the
-end of an APB read.
+defined only at the end of a read. ``apb_prdata`` carries read data at the
+end of an APB read, and holds it as section 2.4 says.
