@@ -316,3 +316,71 @@ changed. The faults it showed are listed below.
      - Minor
      - None needed: the event counters have no clear and no write.
      - ``part:config``
+
+5 Surviving Mutants of Release 1.1
+==================================
+
+Release 1.1's sign-off left mutants that no run of the benches caught
+(release 1.1 record, section 3). Each one that a test at the ports can
+reach was answered by a new test, never by a change to the design or to
+the draw. Each test was seen to fail with its mutant switched on (release
+1.1.1 record). The mutants that no test can reach are listed in that
+record with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - A fine bit of one channel's last trailing time is wrong
+       (``u_pair.last_trailing``, block mutant 0). Only a rising edge
+       within a few fine units of the stale or the pileup boundary shows
+       it, and no run had one.
+     - Minor
+     - None in the design: a test of both boundaries, one fine unit either
+       side, on all 64 channels, from trailing times whose fine parts are
+       all zeros and all ones
+     - ``top:trailing``
+   * - R31
+     - ``apb_pslverr`` keeps its value through an APB reset (block
+       mutant 8), and the read data is cleared in cycles outside a
+       transfer (block mutant 104). The specification did not say what a
+       master sees there.
+     - Minor
+     - None in the design: interface specification 2.4 now states that
+       both outputs hold the last transfer's values, and 0 after an APB
+       reset
+     - A check in every cycle of every block run, and a directed phase
+       at the end of ``top:apb_reset``
+   * - R32
+     - A cluster history entry is rewritten in idle cycles while the
+       write index points at it (block mutant 110), which flags a hit at
+       coarse count 0 against a stamp that no hit had. It needs a full
+       history of 31 hits in two ticks just before an idle spell.
+     - Minor
+     - None in the design: a full history at each of the 31 ring
+       positions, each followed by a lone hit at coarse count 0
+     - ``top:cluster_ring``
+   * - R33
+     - The cluster stage refuses a hit while the framer writes a trailer
+       or header even when its compare register is empty (block
+       mutant 92). Hits behind a frame boundary then leave a cycle late;
+       nothing is lost, so only timing shows it.
+     - Minor
+     - None in the design: interface specification 4.7 now states the
+       pipeline rule from the merge to the link, and a test times hits at
+       frame boundaries against it
+     - ``top:boundary``
+   * - R34
+     - A partition counts a stale rising edge again in idle cycles
+       (partition mutant 99), because the idle grant repeats channel 0's
+       last word. No run ended a channel on a stale rising edge.
+     - Minor
+     - None in the design: a stale rising edge as every channel's last
+       edge, then idle cycles, with the counters checked
+     - ``part:stale_idle``
