@@ -3,7 +3,7 @@
 # Full sign-off of both levels and the block's extra rule decks
 # ==========================================================================
 
-.PHONY: views-top record signoff signoff-part signoff-top own-checks drc-extra-top check-area-markers \
+.PHONY: views-top record signoff signoff-part signoff-top own-checks drc-extra-top drc-extra-part check-area-markers \
 	check-area-markers-selftest
 
 views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
@@ -65,6 +65,14 @@ $(EXTRA_CONFIG): signoff/hb_top.toml
 
 drc-extra-top: $(EXTRA_CONFIG) gds-top
 	$(SIGNOFF) run $(EXTRA_CONFIG) --only drc -j 4 --out $(EXTRA_DRC)
+
+# The partition's configuration keeps the extra rules, which its release
+# run leaves out as the command's release bar does above 10,000 cells. This
+# run of its DRC alone, without the release bars, runs them on the same layout.
+EXTRA_DRC_PART := build/so/part_drc_extra
+
+drc-extra-part: gds-part
+	$(SIGNOFF) run signoff/hb_part.toml --only drc -j 4 --out $(EXTRA_DRC_PART)
 
 AREA_REPORTS = $(wildcard $(EXTRA_DRC)/drc/*.lyrdb)
 AREA_LAYOUT  = $(TOP_RESULTS)/6_final.gds
