@@ -10,8 +10,9 @@ Hawksbill-HB Integration Notes
 The block ``hb_top`` is a hardened macro that contains four copies of the
 hardened partition ``hb_part``. The layout figures in these notes were read
 from the layouts of release 1.1 (commit 5e6ca26, the release run of
-``runs/release_1_1.rst``), unless a table names another run. The block's
-sign-off of that run failed on its mutants check alone.
+``runs/release_1_1.rst``), unless a table names another run. Release 1.1.1
+(commit b77bc7e, ``runs/release_1_1_1.rst``) has the same layouts, byte for
+byte in its DEFs, and its release run signed off both levels.
 
 1 Outline and Partitions
 ========================

@@ -215,6 +215,10 @@ Run                                Commit      Verdict
 ``hb_top`` ``--release``           d60cc19     FAIL: mutants only (first release 1.1 run)
 ``hb_part`` ``--release``          5e6ca26     SIGNOFF PASS, 30 checks passed (release 1.1 run)
 ``hb_top`` ``--release``           5e6ca26     FAIL: mutants only, 25 of 30 (release 1.1 run)
+``hb_part`` function checks        77e4229     SIGNOFF PARTIAL, 6 passed (new tests; mutants 30 of 30)
+``hb_top`` function checks         77e4229     FAIL: pending row only (mutants 27 of 30; row removed in b77bc7e)
+``hb_part`` ``--release``          b77bc7e     SIGNOFF PASS, 30 checks passed (release 1.1.1 run)
+``hb_top`` ``--release``           b77bc7e     SIGNOFF PASS, 31 checks passed (release 1.1.1 run)
 =================================  ==========  ==================================================
 
 3 Records
@@ -222,6 +226,7 @@ Run                                Commit      Verdict
 
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
-``release_1_0_1.rst`` and ``release_1_1.rst`` for the release runs. Each
+``release_1_0_1.rst``, ``release_1_1.rst`` and ``release_1_1_1.rst`` for the
+release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.

@@ -14,19 +14,19 @@ The routed block, L-shaped with the serializer's notch at the upper right:
 three partitions on the bottom row, the fourth above the band, the top's
 logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
 of release 1.1, commit 5e6ca26, from a working checkout whose DEF equals the
-release run's).
+release runs' of releases 1.1 and 1.1.1).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 1.1 (commit 5e6ca26, section
-Release 1.1) unless the Run column names another; `runs/README.rst` keeps
+figure comes from the release run of release 1.1.1 (commit b77bc7e, section
+Release 1.1.1) unless the Run column names another; `runs/README.rst` keeps
 every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
-| Sign-off, block | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**: 30 checks pass, the mutants check fails (83.3%, 25 of 30 caught, against 85%); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
-| Power, partition (`edge_rate` run) | at most 22.0 mW | 12.91 mW (26.74 mW in release 1.0.1) | release run, goals |
-| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 77.89 mW, of which 4 x 12.91 mW in the partitions (140.02 mW in release 1.0.1) | release run, goals |
+| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size (section Release 1.1.1) | release run, `build/signoff/hb_top` |
+| Power, partition (`edge_rate` run) | at most 22.0 mW | 12.91 mW, equal to release 1.1 (26.74 mW in release 1.0.1) | release run, goals |
+| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 77.89 mW, of which 4 x 12.91 mW in the partitions, equal to release 1.1 (140.02 mW in release 1.0.1) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
 | Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.306 ns, block +0.342 ns | release run |
@@ -47,70 +47,82 @@ every run.
 | Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk) | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
 | Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.2% | release run |
-| Mutants caught, all and control | >= 86.7% (26 of 30), >= 70% | partition 96.7%, 85.0%; block **83.3%**, 80.0% | release run |
+| Mutants caught, all and control | >= 86.7% (26 of 30), >= 70% | partition 100%, 90.0%; block 90.0%, 95.0% (83.3%, 80.0% in release 1.1) | release run |
 | Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -0.3 to +5.9 ps setup and -6.5 to -0.8 ps hold at slow, none more than 10 ps off at any corner; partition Liberty -7.6 to +13.2 ps at the inputs and -2.2 to +1.6 ps at the outputs | `make handoff`, `make check-views`, release run |
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is commit 5e6ca26. It keeps the function, outline, pins,
-clocks and targets of release 1.0.1 and puts the registers that load on
-an enable behind clock gates: the partition's port words, FIFO pointers,
-pairing state, calendar fill counters, release slots, read words and
-counters, and the top's cluster history (now a ring of 31 gated entries),
-stream input words and output buffer's second word
-(`runs/power_01_breakdown.rst`, `runs/power_02_clock_gating.rst`). The
-partition fell from 26.74 to 12.91 mW and the block from 140.02 to
-77.89 mW.
+Release 1.1.1 is commit b77bc7e. It keeps the RTL, constraints, layout
+scripts, sign-off settings and layouts of release 1.1 and adds tests for
+the mutants that release 1.1's sign-off left alive and a test at the
+ports can reach: a check in every block run of what `apb_prdata` and
+`apb_pslverr` hold outside a transfer, a directed APB-reset phase, and
+the runs `top:trailing` (rising edges one fine unit either side of each
+channel's stale and pileup boundaries), `top:cluster_ring` (a full
+cluster history at each of its 31 ring positions), `top:boundary` (hits
+timed at frame boundaries) and `part:stale_idle` (a stale rising edge as
+each channel's last edge, then idle cycles). The interface specification
+now states what the APB outputs hold outside a transfer (section 2.4)
+and the pipeline rule from the merge to the link (section 4.7). Every
+existing run keeps its stimulus and checks, and the power runs are
+unchanged, so the power figures equal release 1.1's.
 
 From a fresh clone of that commit with an empty build folder, `make
-signoff` passed the partition with the release bars (SIGNOFF PASS, 30
-checks) and stopped at the block: SIGNOFF FAIL, with 30 checks passed
-and the mutants check failed. `make handoff own-checks` then completed
-the hand-off (four SDC read-backs within 1 ps) and all 13 own checks in
-the same clone, 51 min 12 s in all (`runs/release_1_1.rst`).
+signoff` built both levels, ran the sign-off command at each with the
+release bars, wrote the hand-off views and ran every own check: SIGNOFF
+PASS hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), four SDC
+read-backs within 1 ps, 13 of 13 own checks, 47 min 15 s
+(`runs/release_1_1_1.rst`). Its DEFs equal release 1.1's byte for byte.
+The block's benches now catch 27 of 30 drawn mutants (bar 26) and 19 of
+20 in control logic, the partition's 30 of 30 and 18 of 20. Each new
+test was seen to fail with its mutant switched on, by the mutant's own
+command line (record, section 4). `signoff/pending` is empty.
 
-The block's benches catch 25 of 30 drawn mutants, one short of the bar.
-The new survivors lie in the rewritten registers, and the testbench is
-locked for this change, so they are listed with their reasons in the
-release record and in `signoff/pending` rather than answered by new
-tests. Release 1.1 is therefore not signed off at the block. CI, which
-runs without the release bars, passes with the block OPEN on that item.
+## Release 1.1 (previous)
 
-## Release 1.0.1 (previous)
+Release 1.1 is commit 5e6ca26. It puts the registers that load on an
+enable behind clock gates (`runs/power_01_breakdown.rst`,
+`runs/power_02_clock_gating.rst`): the partition fell from 26.74 to
+12.91 mW and the block from 140.02 to 77.89 mW. Its release run passed
+the partition and failed the block on its mutants check alone (25 of 30
+caught, bar 26), since the testbench was locked for that change
+(`runs/release_1_1.rst`). Release 1.0.1 was the last release signed off
+at both levels before release 1.1.1.
+
+## Release 1.0.1
 
 Release 1.0.1 is commit 690b1f5. From a fresh clone of that commit with an
-empty build folder, `make signoff` built both levels, ran the sign-off
-command at each with the release bars (`signoff run ... --release`), wrote
-the hand-off views and ran every own check (`runs/release_1_0_1.rst`).
-Both levels passed every check with the release bars (SIGNOFF PASS
-hb_part, 30 checks, and SIGNOFF PASS hb_top, 31 checks), the hand-off's
-four SDC read-backs and all 13 own checks passed, and the run took 50 min
-19 s. Its DEFs equal release 1.0's byte for byte.
+empty build folder, `make signoff` passed both levels with the release
+bars (SIGNOFF PASS hb_part, 30 checks, and SIGNOFF PASS hb_top, 31
+checks), the hand-off and all 13 own checks, in 50 min 19 s
+(`runs/release_1_0_1.rst`). It added a read-back of the partition's
+timing views against its extracted netlist at each corner (`make
+check-views`, `runs/hb_part_08_view_outputs.rst`). The previous release,
+1.0, is commit b937aa1 (`runs/release_1_0.rst`). The repository carries
+no tags; each release is named by its commit.
 
-Release 1.0.1 adds to release 1.0 a read-back of the partition's timing
-views against its extracted netlist at each corner (`make check-views`,
-`runs/hb_part_08_view_outputs.rst`). The views were right: the 0.21 ns
-that an earlier comparison found at `cfg_rdata` came from that comparison,
-which lost the port nets' wire delay. A view is timed with the chip's
-derates on its instance (integration notes, section 9).
+## Left out or open
 
-The previous release, 1.0, is commit b937aa1 (`runs/release_1_0.rst`).
-The repository carries no tags; each release is named by its commit.
-
-Left out or open:
-
-- The kit's extra rule decks at the block. The release bar leaves them out
-  above 10,000 cells, as at both levels here. `make drc-extra-top` on the
-  same block layout is recorded in `runs/release_1_0_1.rst`, section 4.
-  The partition's extra rules passed in its whole run of commit b59d3aa on
-  the same layout.
+- The kit's extra rule decks at the block. The command's release bar
+  leaves them out above 10,000 cells, at both levels. They are run on the
+  same layouts outside sign-off: `make drc-extra-top` for the block and
+  `make drc-extra-part` for the partition (release 1.1.1 record,
+  section 5). The block's latch-up deck with rules LU.c and LU.c1
+  (`extra4`) has never ended: on release 1.0.1's layout the command
+  stopped it at its 180-minute time-out, on release 1.1's layout it had
+  not ended after 2 h 0 min when the session ended, and on this layout
+  it had not ended after 1 h 39 min at the time of writing. It is therefore not checked at the block, while the partition's run of it passed.
+  The partition's DRC with every extra rule on the release 1.1.1 layout
+  (`make drc-extra-part`) passed: all nine decks, the four latch-up decks
+  among them, found no marker, in 827 s.
+- Three minimum-area markers (two M4.d, one M5.d) of the block's extra
+  deck `extra5` lie on polygons that the command's cut of each partition
+  to its edge region splits; this is a fault of the command's cut, not of
+  the layout. The own check that stands in for them is `make
+  check-area-markers`, which measures each marked polygon whole on the
+  block's GDS: 9.289, 0.1449 and 30.427 um2 against the rule's 0.144 um2.
 - The density rules, at both levels, since no metal fill is drawn.
-- `signoff/pending` was empty at release 1.0.1, and no locked limit was
-  found to misstate the requirements.
-
-Release 1.1 leaves the same items out: the block's extra rule decks, whose
-run on the release 1.1 layout is recorded in `runs/release_1_1.rst`,
-section 4, and the density rules.
+- No locked limit was found to misstate the requirements.
 
 The hand-off views come from `make handoff`, which writes each level's
 GDS, LEF, Liberty at the slow, typical and fast corners, netlist, sign-off
@@ -123,15 +135,21 @@ with what made it and what read it back.
 
 ## Known weaknesses
 
-The block's mutants check fails at release 1.1 (25 of 30 caught, bar
-26): besides the survivors of earlier releases (a calendar entry time
-without reset, `apb_pslverr` and `apb_prdata` outside an access, the
-cluster stage's ready at a frame boundary), the locked testbench shows
-neither a 4-unit error in one channel's last trailing time nor the output
-buffer's second word without reset, and two control mutants of the new
-gate enables survive. At the partition, registers without reset read only
-behind flags the reset clears and a stuck slot choice survive. A clock gate's test enable stuck at 0
-survives the RTL bench, and the scan flush's self-test shows it instead. A
+Mutants that no test at the ports reaches survive at release 1.1.1, each
+listed with its reason in the release record: at the block a clock
+gate's test enable stuck at 0 (it acts only while `scan_en` is high; the
+scan flush's self-test shows a gate so tied), a calendar entry time
+without reset (it loads a reset register at every edge), the output
+buffer's second word without reset (written before it is read) and a port
+gate that opens every cycle (it loads a word that nothing reads); at the
+partition a slot choice stuck on, which changes `sort_data` only while
+`sort_valid` is low, where the stream leaves it undefined, and a pipeline
+valid flag without reset. None is proved equivalent: the command's
+proofs of the four block survivors did not end, the slot choice's found
+that difference, and the valid flag's stopped undecided.
+The timing test at frame boundaries (`top:boundary`) holds the pipeline
+to the rule that interface specification 4.7 now states, which binds a
+later change of the pipeline's length only through its fixed latency. A
 lost falling edge can still yield one hit with the wrong width before
 pairing is back in step. The block's view read-back differs from sign-off
 by 9 to 10 ps at `scan_in[19]`, where the view equals the extracted netlist,
@@ -183,6 +201,7 @@ disk.
 | `make cell-kinds` | Each level's placed cells counted by kind |
 | `make power-breakdown` | Sign-off power of both levels by unit, kind and register group |
 | `make drc-extra-top` | The block's DRC with the kit's extra rules, outside sign-off (hours) |
+| `make drc-extra-part` | The partition's DRC with the kit's extra rules, outside sign-off (about 15 minutes) |
 | `make check-area-markers` | Minimum-area markers of that run, measured on the whole GDS |
 | `make ci` | The CI steps (the test command of `.ci/run`) |
 
