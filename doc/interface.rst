@@ -424,15 +424,15 @@ trailer was written. With random arrivals at the rated load of 64 channels at
 
 The APB address map is listed below. Addresses are byte addresses.
 
-===============  ==================================  ==========
-Address          Contents                            Clock
-===============  ==================================  ==========
-0x0000-0x0008    Block ID, scratch and status        pclk
-0x0040-0x0064    Block registers                     core_clk
-0x1000 + 0x1000p Partition ``p`` registers            core_clk
-0x1100 + 0x1000p Partition ``p`` walk table           core_clk
-0x8000 + 0x1000p Partition ``p`` calibration table    core_clk
-===============  ==================================  ==========
+================  ==================================  ==========
+Address           Contents                            Clock
+================  ==================================  ==========
+0x0000-0x0008     Block ID, scratch and status        pclk
+0x0040-0x0064     Block registers                     core_clk
+0x1000 + 0x1000p  Partition ``p`` registers           core_clk
+0x1100 + 0x1000p  Partition ``p`` walk table          core_clk
+0x8000 + 0x1000p  Partition ``p`` calibration table   core_clk
+================  ==================================  ==========
 
 6.2 Block registers
 -------------------
@@ -440,23 +440,23 @@ Address          Contents                            Clock
 The block's registers are listed below. Counters are 16 bits wide, wrap, and
 are cleared only by a core reset.
 
-=======  ==================  ====  ===========  ============================================
-Address  Name                Type  Reset        Bits
-=======  ==================  ====  ===========  ============================================
-0x0000   ID                  RO    0x48420001   31:0 block ID
-0x0004   SCRATCH             RW    0            31:0 free for software
-0x0008   STATUS              RO    0            0 core_ready: the core domain is out of reset
-0x0040   CHIP_ID             RW    0            7:0 chip ID for frame headers
-0x0044   CLUSTER_WINDOW      RW    853          11:0 clustering window, fine units
-0x0048   TIME_STATUS         RO    0            0 synced: the time base is loaded
-0x004C   FRAME_NUMBER        RO    0            15:0 number of the frame being built
-0x0050   COUNT_SYNC_ERROR    RO    0            15:0 ``frame_sync`` off port time 4095
-0x0054   COUNT_FRAMES_SKIPPED RO   0            15:0 frames skipped
-0x0058   COUNT_OBUF_DROPPED  RO    0            15:0 hits dropped at the output buffer
-0x005C   COUNT_FRAMES_SENT   RO    0            15:0 frames whose header was written
-0x0060   COUNT_HITS_SENT     RO    0            15:0 hit words written to the output buffer
-0x0064   COUNT_LOST          RO    0            15:0 every hit lost after pairing, all causes
-=======  ==================  ====  ===========  ============================================
+=======  ====================  ====  ===========  ============================================
+Address  Name                  Type  Reset        Bits
+=======  ====================  ====  ===========  ============================================
+0x0000   ID                    RO    0x48420001   31:0 block ID
+0x0004   SCRATCH               RW    0            31:0 free for software
+0x0008   STATUS                RO    0            0 core_ready: the core domain is out of reset
+0x0040   CHIP_ID               RW    0            7:0 chip ID for frame headers
+0x0044   CLUSTER_WINDOW        RW    853          11:0 clustering window, fine units
+0x0048   TIME_STATUS           RO    0            0 synced: the time base is loaded
+0x004C   FRAME_NUMBER          RO    0            15:0 number of the frame being built
+0x0050   COUNT_SYNC_ERROR      RO    0            15:0 ``frame_sync`` off port time 4095
+0x0054   COUNT_FRAMES_SKIPPED  RO    0            15:0 frames skipped
+0x0058   COUNT_OBUF_DROPPED    RO    0            15:0 hits dropped at the output buffer
+0x005C   COUNT_FRAMES_SENT     RO    0            15:0 frames whose header was written
+0x0060   COUNT_HITS_SENT       RO    0            15:0 hit words written to the output buffer
+0x0064   COUNT_LOST            RO    0            15:0 every hit lost after pairing, all causes
+=======  ====================  ====  ===========  ============================================
 
 6.3 Partition registers
 -----------------------

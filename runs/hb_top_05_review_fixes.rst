@@ -68,19 +68,19 @@ folder ``build/signoff/hb_top``, commit 3766d34) ended as below.
 
 The main figures before and after are listed below.
 
-=================================  ===============  ===============
-Figure                             Run 04           Run 05
-=================================  ===============  ===============
-Synthesized cells                  14,374           19,672
-Placed cells                       22,201           29,021
-Setup slack, slow (ns)             +1.715           +1.008
-Hold slack, fast (ns)              +0.084           +0.094
-Flat timing hold, func, fast (ns)  +0.066           +0.037
-Flat timing hold, shift, fast (ns) +0.066           +0.006
-Power, workload (mW)               138.7            140.0
-IR drop (%)                        0.07             0.09
-Mutants caught, all, control       86.7, 80.0       86.7, 85.0
-=================================  ===============  ===============
+==================================  ===============  ===============
+Figure                              Run 04           Run 05
+==================================  ===============  ===============
+Synthesized cells                   14,374           19,672
+Placed cells                        22,201           29,021
+Setup slack, slow (ns)              +1.715           +1.008
+Hold slack, fast (ns)               +0.084           +0.094
+Flat timing hold, func, fast (ns)   +0.066           +0.037
+Flat timing hold, shift, fast (ns)  +0.066           +0.006
+Power, workload (mW)                138.7            140.0
+IR drop (%)                         0.07             0.09
+Mutants caught, all, control        86.7, 80.0       86.7, 85.0
+==================================  ===============  ===============
 
 The cluster history of 31 entries added about 5,300 synthesized cells.
 The block's pending row for M4.d was removed, since the run no longer
