@@ -43,9 +43,13 @@ The verdicts as the command printed them:
 ``signoff/pending`` is empty. Before this run, the sign-off command's
 function checks alone (``--only lock,design,bench,coverage,mutants,gatesim``)
 were run on commit 77e4229, which holds the same RTL and benches: the
-partition passed, and the block failed only on its pending row for the
-mutants, which the command asked to remove ("nothing fails under the
-pending row"). Commit b77bc7e removed it.
+partition passed all six, and the block failed only on its pending row
+for the mutants, which the command asked to remove ("nothing fails under
+the pending row"). Commit b77bc7e removed it.
+
+CI (``.ci/run``, which calls ``make ci``) was run on commit b77bc7e in a
+fresh clone with an empty ``HOME``: 7 steps passed and none failed, in
+18 min 9 s (the block's bench and mutants step 819 s).
 
 2 Figures
 =========
