@@ -334,6 +334,12 @@ The partition's decks ended after 149, 78 and 156 s (main), 645 s
 (``extra5``), with no marker; its latch-up deck ``extra4`` ended there in
 332 s.
 
+The partition's whole sign-off run without the release bars (``signoff
+run signoff/hb_part.toml``, as ``make signoff-part SIGNOFF_FLAGS=`` runs
+it), started at 00:20 on the same layout, keeps every extra rule. It ran
+862 KLayout rules in its DRC (590 with the release bar) and ended
+``SIGNOFF PASS hb_part: 30 passed`` after 16 min 23 s.
+
 The three markers of the block's ``extra5`` are the minimum-area markers
 of release 1.1 (two M4.d, one M5.d) at y = 1,195.6 to 1,197.6 um, just
 inside the top edge of ``u_part2`` and ``u_part3``, on polygons that the

@@ -112,9 +112,13 @@ no tags; each release is named by its commit.
   stopped it at its 180-minute time-out, on release 1.1's layout it had
   not ended after 2 h 0 min when the session ended, and on this layout
   it had not ended after 1 h 39 min at the time of writing. It is therefore not checked at the block, while the partition's run of it passed.
-  The partition's DRC with every extra rule on the release 1.1.1 layout
+  On the release 1.1.1 layout the partition's DRC with every extra rule
   (`make drc-extra-part`) passed: all nine decks, the four latch-up decks
-  among them, found no marker, in 827 s.
+  among them, found no marker, in 827 s. The partition's whole sign-off
+  run without the release bars, which keeps every extra rule (862 rules
+  against 590), also ended SIGNOFF PASS hb_part with 30 checks (`make
+  signoff-part SIGNOFF_FLAGS=`, run as `signoff run signoff/hb_part.toml`,
+  16 min 23 s).
 - Three minimum-area markers (two M4.d, one M5.d) of the block's extra
   deck `extra5` lie on polygons that the command's cut of each partition
   to its edge region splits; this is a fault of the command's cut, not of
