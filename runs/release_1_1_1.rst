@@ -324,7 +324,7 @@ Block, extra1 (LU.a)     0          ended after 2,510 s
 Block, extra2 (LU.d)     0          ended after 879 s
 Block, extra3 (LU.d1)    0          ended after 867 s
 Block, extra5            3          ended after 491 s
-Block, extra0                       not ended after 1 h 39 min, running
+Block, extra0            0          ended after 11,030 s
 Block, extra4 (LU.c)                not ended after 1 h 39 min, running
 Partition, all 9 decks   0          ended; the run took 827 s
 =======================  =========  ====================================
