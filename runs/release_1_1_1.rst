@@ -305,9 +305,13 @@ the proofs ended as the table says. None of these is proved equivalent.
 The release bar leaves the kit's extra rules out at both levels (over
 10,000 cells). They were run outside sign-off on the same layouts, in a
 working checkout whose DEFs and GDS equal this run's (the GDS files differ
-only in their date records): ``make drc-extra-top`` started at 22:10, with
-patience 5 (300 minutes a deck) and at most one other heavy job beside it,
-and ``make drc-extra-part`` at 23:43. Their state at 00:00 is
+only in their date records): ``make drc-extra-top`` started at 22:07, with
+patience 5 (300 minutes a deck), and ``make drc-extra-part`` at 23:43.
+Beside the block's run there was mostly one other heavy job at a time; it
+had two from 22:30 to 22:47 (the function checks of both levels, ``-j 4``
+each) and from 23:42 to 23:57 (a first CI attempt and the partition's
+extra DRC). Free memory, where it was read during the run, never fell
+below 12 GB of 47 GB. Their state at 03:30 is
 listed below (markers, and the deck's own run time where it has ended).
 The deck names follow the command's files; the rules of ``extra1`` to
 ``extra4`` are the kit's latch-up rules (LU.a, LU.d, LU.d1, and LU.c with
@@ -325,7 +329,7 @@ Block, extra2 (LU.d)     0          ended after 879 s
 Block, extra3 (LU.d1)    0          ended after 867 s
 Block, extra5            3          ended after 491 s
 Block, extra0            0          ended after 11,030 s
-Block, extra4 (LU.c)                not ended after 1 h 39 min, running
+Block, extra4 (LU.c)                not ended after 5 h 8 min, running
 Partition, all 9 decks   0          ended; the run took 827 s
 =======================  =========  ====================================
 
@@ -361,7 +365,7 @@ The block's latch-up deck ``extra4`` (LU.c and LU.c1) on its three
 attempts: on release 1.0.1's layout the command stopped it at its
 180-minute time-out (patience 3); on release 1.1's layout it had not
 ended after 2 h 0 min when the session ended; on this layout (patience 5,
-300 minutes) it had not ended after 1 h 39 min at the time of writing and was still running.
+300 minutes) it had not ended after 5 h 8 min when the session landed, past the 300 minutes that the configuration sets, and the command had not yet stopped it. Its outcome is not known.
 
 6 Not Checked or Open
 =====================
