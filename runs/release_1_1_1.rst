@@ -329,7 +329,7 @@ Block, extra2 (LU.d)     0          ended after 879 s
 Block, extra3 (LU.d1)    0          ended after 867 s
 Block, extra5            3          ended after 491 s
 Block, extra0            0          ended after 11,030 s
-Block, extra4 (LU.c)                not ended after 5 h 8 min, running
+Block, extra4 (LU.c)                not ended after 5 h 7 min, running
 Partition, all 9 decks   0          ended; the run took 827 s
 =======================  =========  ====================================
 
@@ -365,7 +365,7 @@ The block's latch-up deck ``extra4`` (LU.c and LU.c1) on its three
 attempts: on release 1.0.1's layout the command stopped it at its
 180-minute time-out (patience 3); on release 1.1's layout it had not
 ended after 2 h 0 min when the session ended; on this layout (patience 5,
-300 minutes) it had not ended after 5 h 8 min when the session landed, past the 300 minutes that the configuration sets, and the command had not yet stopped it. Its outcome is not known.
+300 minutes) it had not ended after 5 h 7 min when the session landed, past the 300 minutes that the configuration sets, and the command had not yet stopped it. Its outcome is not known.
 
 6 Not Checked or Open
 =====================
