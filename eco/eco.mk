@@ -26,3 +26,159 @@ $(ECO_SRC)/done: $(ECO)/stamp/src.sha
 	cp -r rtl tb $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	cp $< $@
+
+# --------------------------------------------------------------------------
+# ECO levels
+# --------------------------------------------------------------------------
+
+# Each level's ECO starts from its frozen routed database, as make builds
+# it for release 1.1.1, and ends in the stock flow's finishing steps under
+# the flow variant eco.
+ECO_PART         := $(ECO)/hb_part
+ECO_PART_RESULTS := $(ECO_PART)/orfs/results/ihp-sg13g2/hb_part/eco
+ECO_PART_SOURCES  = $(PART_SOURCES:%=$(ECO_SRC)/%)
+ECO_TOP          := $(ECO)/hb_top
+ECO_TOP_RESULTS  := $(ECO_TOP)/orfs/results/ihp-sg13g2/hb_top/eco
+ECO_TOP_SOURCES   = $(TOP_SOURCES:%=$(ECO_SRC)/%)
+ECO_THREADS      ?= 4
+
+ECO_PART_VIEWS := $(ECO_PART)/views
+ECO_PART_GDS   := $(ECO_PART_RESULTS)/6_final.gds
+ECO_PART_VIEW_FILES := $(ECO_PART_VIEWS)/hb_part.lef $(ECO_PART_VIEWS)/hb_part_slow.lib \
+	$(ECO_PART_VIEWS)/hb_part_typ.lib $(ECO_PART_VIEWS)/hb_part_fast.lib
+ECO_TOP_SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(ECO_PART_VIEWS)/hb_part_slow.lib
+ECO_TOP_TYP_LIBS  := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib $(ECO_PART_VIEWS)/hb_part_typ.lib
+ECO_TOP_FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_DIR)/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(ECO_PART_VIEWS)/hb_part_fast.lib
+ECO_TOP_slow_LIBS = $(ECO_TOP_SLOW_LIBS)
+ECO_TOP_typ_LIBS  = $(ECO_TOP_TYP_LIBS)
+ECO_TOP_fast_LIBS = $(ECO_TOP_FAST_LIBS)
+
+ECO_PART_LEFS := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(PART_MEMORIES),$(KIT_DIR)/lef/$(m).lef)
+ECO_TOP_LEFS  := $(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/lef/$(TOP_MEMORY).lef $(ECO_PART_VIEWS)/hb_part.lef
+
+.PHONY: eco-part eco-top eco-views-part eco-views-top eco-frozen-tables eco-frozen-update eco
+
+eco-part: $(ECO_PART)/final.def
+eco-views-part: $(ECO_PART_VIEW_FILES)
+eco-top: $(ECO_TOP)/final.def
+eco-views-top: $(ECO_TOP)/views/hb_top.lef $(ECO_TOP)/views/hb_top_slow.lib \
+	$(ECO_TOP)/views/hb_top_typ.lib $(ECO_TOP)/views/hb_top_fast.lib
+eco: eco-part eco-views-part eco-top eco-frozen-tables
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+
+$(ECO)/%/synth/sources.f: FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(ECO_$(if $(filter hb_part,$*),PART,TOP)_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PART)/stamp/synth.sha: $(KIT_DIR)/done $(ECO_SRC)/done $(ECO_PART)/synth/sources.f FORCE
+	@flow/common/stamp.sh $@ build/stamp/kit.sha $(ECO_PART)/synth/sources.f $(ECO_PART_SOURCES) \
+		tools/synth.tcl $(PART_SDC_ALL)
+
+$(ECO_TOP)/stamp/synth.sha: $(KIT_DIR)/done $(ECO_SRC)/done $(ECO_TOP)/synth/sources.f $(ECO_PART_VIEWS)/hb_part_slow.lib FORCE
+	@flow/common/stamp.sh $@ build/stamp/kit.sha $(ECO_TOP)/synth/sources.f $(ECO_TOP_SOURCES) \
+		tools/synth.tcl $(TOP_SDC_ALL) $(ECO_PART_VIEWS)/hb_part_slow.lib
+
+# The edit reads the frozen database by content, so a rebuilt release
+# 1.1.1 that differs redoes the ECO.
+$(ECO_PART)/stamp/netlist.sha: $(ECO_PART)/patch.tcl $(PART)/final.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_PART)/patch.tcl eco/netlist.tcl $(PART_RESULTS)/6_final.odb
+
+$(ECO_TOP)/stamp/netlist.sha: $(ECO_TOP)/patch.tcl $(TOP)/final.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_TOP)/patch.tcl eco/netlist.tcl $(TOP_RESULTS)/6_final.odb
+
+$(ECO)/%/stamp/route.sha: $(ECO)/%/netlist.done FORCE
+	@flow/common/stamp.sh $@ $(ECO)/$*/stamp/netlist.sha eco/route.tcl flow/common/layers.tcl \
+		flow/common/post_fill.tcl -s "threads $(ECO_THREADS)"
+
+$(ECO_PART)/stamp/final.sha: $(ECO_PART)/route.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_PART)/stamp/route.sha $(PART_CONFIG)
+
+$(ECO_TOP)/stamp/final.sha: $(ECO_TOP)/route.done $(ECO_PART)/final.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_TOP)/stamp/route.sha $(TOP_CONFIG) $(ECO_PART_GDS)
+
+$(ECO_PART)/stamp/views.sha: $(ECO_PART)/extraction.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_PART)/stamp/final.sha flow/common/views.tcl $(PART_SDC_ALL)
+
+$(ECO_TOP)/stamp/views.sha: $(ECO_TOP)/extraction.done FORCE
+	@flow/common/stamp.sh $@ $(ECO_TOP)/stamp/final.sha flow/common/views.tcl $(TOP_SDC_ALL)
+
+# --------------------------------------------------------------------------
+# Cones of the changed registers
+# --------------------------------------------------------------------------
+
+$(ECO_PART)/patch.tcl: $(ECO_PART)/synth/hb_part.v eco/hb_part.registers eco/cones.py
+	python3 eco/cones.py --netlist $< --registers eco/hb_part.registers --out $@ \
+		--liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_PART_LEFS:%=--lef %) \
+		> $(ECO_PART)/cones.log || (cat $(ECO_PART)/cones.log; exit 1)
+	head -1 $(ECO_PART)/cones.log
+
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/synth/hb_top.v eco/hb_top.registers eco/cones.py $(ECO_PART_VIEWS)/hb_part.lef
+	python3 eco/cones.py --netlist $< --registers eco/hb_top.registers --out $@ \
+		--liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_TOP_LEFS:%=--lef %) \
+		> $(ECO_TOP)/cones.log || (cat $(ECO_TOP)/cones.log; exit 1)
+	head -1 $(ECO_TOP)/cones.log
+
+# --------------------------------------------------------------------------
+# Tables of the frozen check
+# --------------------------------------------------------------------------
+
+# The ECO writes the cells it removed; the table that the sign-off
+# configurations include is committed and must equal the one made here.
+$(ECO)/%/frozen.toml: $(ECO)/%/route.done eco/frozen_table.py
+	python3 eco/frozen_table.py --level $* --removed $(ECO)/$*/edit/removed.txt --out $@
+
+eco-frozen-tables: $(ECO_PART)/frozen.toml $(ECO_TOP)/frozen.toml
+	diff -u signoff/hb_part_eco.frozen.toml $(ECO_PART)/frozen.toml
+	diff -u signoff/hb_top_eco.frozen.toml $(ECO_TOP)/frozen.toml
+
+eco-frozen-update: $(ECO_PART)/frozen.toml $(ECO_TOP)/frozen.toml
+	cp $(ECO_PART)/frozen.toml signoff/hb_part_eco.frozen.toml
+	cp $(ECO_TOP)/frozen.toml signoff/hb_top_eco.frozen.toml
+
+# --------------------------------------------------------------------------
+# Sign-off of the ECO levels
+# --------------------------------------------------------------------------
+
+.PHONY: eco-signoff-part eco-signoff-top eco-level-folders eco-handoff eco-own-checks
+
+eco-signoff-part: eco-part eco-views-part
+	$(SIGNOFF) run signoff/hb_part_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_part) --out build/signoff/hb_part_eco
+
+eco-signoff-top: eco-signoff-part eco-top
+	$(SIGNOFF) run signoff/hb_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_top) --out build/signoff/hb_top_eco
+
+# --------------------------------------------------------------------------
+# Hand-off and own checks of the ECO levels
+# --------------------------------------------------------------------------
+
+# The hand-off and the own checks run by the frozen levels' rules, with the
+# level folders pointed at the ECO's. The frozen rules must not rebuild
+# those folders, so their stage markers are taken as they stand (make -o).
+# The floorplan check reads the ECO's final DEF against the frozen
+# floorplan.
+eco-level-folders: eco-views-part eco-views-top $(ECO_PART)/extraction.done $(ECO_TOP)/extraction.done
+	$(foreach level,hb_part hb_top,cp build/$(level)/floorplan.def $(ECO)/$(level)/floorplan.def && \
+		cp $(ECO)/$(level)/final.def $(ECO)/$(level)/place.def && \
+		touch $(ECO)/$(level)/floorplan.done $(ECO)/$(level)/place.done &&) true
+
+ECO_LEVEL_VARS = PART=$(ECO_PART) TOP=$(ECO_TOP) PART_RESULTS=$(ECO_PART_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	PART_VIEWS=$(ECO_PART_VIEWS) PART_GDS=$(ECO_PART_GDS) HANDOFF_LAYOUTS= \
+	VIEWS_SIGNOFF=build/signoff/hb_top_eco PART_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+	TIMING_TOP_NETLIST=$(ECO_TOP)/final.v TIMING_PART_NETLIST=$(ECO_PART)/final.v \
+	TIMING_PART_VIEWS=$(ECO_PART_VIEWS) TIMING_SIGNOFF_hb_top=$(ECO_TOP)/extraction \
+	TIMING_SIGNOFF_hb_part=$(ECO_PART)/extraction RTL_DIR=$(ECO_SRC)/rtl \
+	$(foreach level,$(ECO_PART) $(ECO_TOP),$(foreach marker,floorplan.done place.done final.done \
+		extraction.done stamp/views.sha,-o $(level)/$(marker)))
+
+eco-handoff: eco-level-folders
+	$(MAKE) --no-print-directory handoff $(ECO_LEVEL_VARS)
+
+eco-own-checks: eco-level-folders
+	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL_VARS)

@@ -29,7 +29,7 @@ PART_CHECK_ENV = CHECK_LEVEL=hb_part CHECK_CONFIG=flow/hb_part/config.mk \
 TOP_CHECK_ENV = CHECK_LEVEL=hb_top CHECK_CONFIG=flow/hb_top/config.mk \
 	CHECK_CHAINS=4 CHECK_HALO="hb_part 5.04 RM_* 10.08" CHECK_UTILIZATION="14.5 18" \
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
-	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef build/hb_part/views/hb_part.lef"
+	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PART_VIEWS)/hb_part.lef"
 
 check-floorplan-part: $(PART)/place.def $(PART)/floorplan.def
 	$(PART_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(PART)/floorplan.def $(FLOORPLAN_CHECK) \

@@ -65,8 +65,9 @@ mkdir -p "$out_dir" || fail "cannot make $out_dir"
 # Sources
 # --------------------------------------------------------------------------
 
-sources=(rtl/common/*.sv rtl/part/*.sv)
-[ "$level" = top ] && sources+=(rtl/top/*.sv)
+rtl=${RTL_DIR:-rtl}
+sources=("$rtl"/common/*.sv "$rtl"/part/*.sv)
+[ "$level" = top ] && sources+=("$rtl"/top/*.sv)
 for source in "${sources[@]}" "tests/four_state/$bench.sv"; do
   [ -s "$source" ] || fail "missing source $source"
 done
