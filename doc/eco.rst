@@ -22,20 +22,20 @@ one cycle adds them and stops at 0xFFFF, so it never wraps to a small
 value. The interface specification (sections 6.2, 6.3 and 6.4) states the
 behaviour from release 1.2 on.
 
-========  ==========================  ===============================  =================
-Level     Counter                     Register                         Events a cycle
-========  ==========================  ===============================  =================
-hb_part   ``COUNT_INTAKE_OVERFLOW``   ``u_cfg.total[15:0]``            0 to 16
-hb_part   ``COUNT_QUEUE_FULL``        ``u_cfg.total[31:16]``           0 or 1
-hb_part   ``COUNT_ORPHAN``            ``u_cfg.total[47:32]``           0 or 1
-hb_part   ``COUNT_OVER_WIDTH``        ``u_cfg.total[63:48]``           0 or 1
-hb_part   ``COUNT_LATE``              ``u_cfg.total[111:96]``          0 or 1
-hb_part   ``COUNT_AHEAD``             ``u_cfg.total[127:112]``         0 or 1
-hb_part   ``COUNT_BUCKET_FULL``       ``u_cfg.total[143:128]``         0 or 1
-hb_top    ``COUNT_SYNC_ERROR``        ``u_time_base.sync_error_count`` 0 or 1
-hb_top    ``COUNT_OBUF_DROPPED``      ``u_framer.buffer_dropped_count`` 0 or 1
-hb_top    ``COUNT_LOST``              ``u_framer.lost_count``          0 to 5
-========  ==========================  ===============================  =================
+=======  =========================  =================================  ==============
+Level    Counter                    Register                           Events a cycle
+=======  =========================  =================================  ==============
+hb_part  ``COUNT_INTAKE_OVERFLOW``  ``u_cfg.total[15:0]``              0 to 16
+hb_part  ``COUNT_QUEUE_FULL``       ``u_cfg.total[31:16]``             0 or 1
+hb_part  ``COUNT_ORPHAN``           ``u_cfg.total[47:32]``             0 or 1
+hb_part  ``COUNT_OVER_WIDTH``       ``u_cfg.total[63:48]``             0 or 1
+hb_part  ``COUNT_LATE``             ``u_cfg.total[111:96]``            0 or 1
+hb_part  ``COUNT_AHEAD``            ``u_cfg.total[127:112]``           0 or 1
+hb_part  ``COUNT_BUCKET_FULL``      ``u_cfg.total[143:128]``           0 or 1
+hb_top   ``COUNT_SYNC_ERROR``       ``u_time_base.sync_error_count``   0 or 1
+hb_top   ``COUNT_OBUF_DROPPED``     ``u_framer.buffer_dropped_count``  0 or 1
+hb_top   ``COUNT_LOST``             ``u_framer.lost_count``            0 to 5
+=======  =========================  =================================  ==============
 
 ``COUNT_PILEUP`` and ``COUNT_HITS`` (``u_cfg.total[95:64]``),
 ``COUNT_FRAMES_SENT``, ``COUNT_HITS_SENT``, ``FRAME_NUMBER`` and

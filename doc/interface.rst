@@ -437,8 +437,20 @@ Address           Contents                            Clock
 6.2 Block registers
 -------------------
 
-The block's registers are listed below. Counters are 16 bits wide, wrap, and
-are cleared only by a core reset.
+The block's registers are listed below. Counters are 16 bits wide and are
+cleared only by a core reset. From release 1.2 on, the loss and error
+counters (``COUNT_SYNC_ERROR``, ``COUNT_OBUF_DROPPED``, ``COUNT_LOST``) stop
+at 0xFFFF, so a value of 0xFFFF means 65,535 events or more. The event
+counters (``FRAME_NUMBER``, ``COUNT_FRAMES_SKIPPED``, ``COUNT_FRAMES_SENT``,
+``COUNT_HITS_SENT``) wrap, so that software can take differences between
+two reads. Release 1.1.1 and earlier wrap every counter.
+
+Software must read the wrapping counters at least once a second, because a
+difference is right only while a counter has wrapped at most once between
+two reads. ``COUNT_HITS_SENT`` and the partitions' ``COUNT_HITS`` and
+``COUNT_PILEUP`` can take one event a cycle and wrap after 0.63 ms at the
+most. ``COUNT_FRAMES_SENT`` and ``COUNT_FRAMES_SKIPPED`` take at most one
+event a frame of 2,048 ticks (19.7 us) and wrap after 1.29 s at the least.
 
 =======  ====================  ====  ===========  ============================================
 Address  Name                  Type  Reset        Bits
@@ -450,34 +462,36 @@ Address  Name                  Type  Reset        Bits
 0x0044   CLUSTER_WINDOW        RW    853          11:0 clustering window, fine units
 0x0048   TIME_STATUS           RO    0            0 synced: the time base is loaded
 0x004C   FRAME_NUMBER          RO    0            15:0 number of the frame being built
-0x0050   COUNT_SYNC_ERROR      RO    0            15:0 ``frame_sync`` off port time 4095
-0x0054   COUNT_FRAMES_SKIPPED  RO    0            15:0 frames skipped
-0x0058   COUNT_OBUF_DROPPED    RO    0            15:0 hits dropped at the output buffer
-0x005C   COUNT_FRAMES_SENT     RO    0            15:0 frames whose header was written
-0x0060   COUNT_HITS_SENT       RO    0            15:0 hit words written to the output buffer
-0x0064   COUNT_LOST            RO    0            15:0 every hit lost after pairing, all causes
+0x0050   COUNT_SYNC_ERROR      RO    0            15:0 ``frame_sync`` off port time 4095, saturating
+0x0054   COUNT_FRAMES_SKIPPED  RO    0            15:0 frames skipped, wrapping
+0x0058   COUNT_OBUF_DROPPED    RO    0            15:0 hits dropped at the output buffer, saturating
+0x005C   COUNT_FRAMES_SENT     RO    0            15:0 frames whose header was written, wrapping
+0x0060   COUNT_HITS_SENT       RO    0            15:0 hit words written to the output buffer, wrapping
+0x0064   COUNT_LOST            RO    0            15:0 every hit lost after pairing, all causes, saturating
 =======  ====================  ====  ===========  ============================================
 
 6.3 Partition registers
 -----------------------
 
 Partition ``p`` decodes the low 12 bits of its addresses, listed below as
-offsets from ``0x1000 + 0x1000p``.
+offsets from ``0x1000 + 0x1000p``. Its counters behave as the block's
+(section 6.2). From release 1.2 on, the loss and error counters stop at
+0xFFFF, and ``COUNT_PILEUP`` and ``COUNT_HITS`` wrap.
 
 ======  =======================  ====  =====  ===============================================
 Offset  Name                     Type  Reset  Bits
 ======  =======================  ====  =====  ===============================================
 0x000   PART_CONTROL             RW    0      0 cal_enable
 0x004   PART_PILEUP_GAP          RW    4      7:0 pileup gap, ticks
-0x008   COUNT_INTAKE_OVERFLOW    RO    0      15:0 edges dropped at a full intake FIFO
-0x00C   COUNT_QUEUE_FULL         RO    0      15:0 edges dropped at a full pending queue
-0x010   COUNT_ORPHAN             RO    0      15:0 orphan edges
-0x014   COUNT_OVER_WIDTH         RO    0      15:0 pulses of 104 ticks or more
-0x018   COUNT_PILEUP             RO    0      15:0 hits flagged as pileup
-0x01C   COUNT_HITS               RO    0      15:0 hits written to the calendar
-0x020   COUNT_LATE               RO    0      15:0 hits late for their bucket
-0x024   COUNT_AHEAD              RO    0      15:0 hits for a bucket of a later lap
-0x028   COUNT_BUCKET_FULL        RO    0      15:0 fifth and later hits of one bucket
+0x008   COUNT_INTAKE_OVERFLOW    RO    0      15:0 edges dropped at a full intake FIFO, saturating
+0x00C   COUNT_QUEUE_FULL         RO    0      15:0 edges dropped at a full pending queue, saturating
+0x010   COUNT_ORPHAN             RO    0      15:0 orphan edges, saturating
+0x014   COUNT_OVER_WIDTH         RO    0      15:0 pulses of 104 ticks or more, saturating
+0x018   COUNT_PILEUP             RO    0      15:0 hits flagged as pileup, wrapping
+0x01C   COUNT_HITS               RO    0      15:0 hits written to the calendar, wrapping
+0x020   COUNT_LATE               RO    0      15:0 hits late for their bucket, saturating
+0x024   COUNT_AHEAD              RO    0      15:0 hits for a bucket of a later lap, saturating
+0x028   COUNT_BUCKET_FULL        RO    0      15:0 fifth and later hits of one bucket, saturating
 0x02C   PART_DELIVERY_DELAY      RW    0      9:0 calendar release delay, ticks
 0x100   WALK_OFFSET[s]           RW    0      15:0 segment ``s`` offset, at 0x100 + 8s
 0x104   WALK_SLOPE[s]            RW    0      11:0 segment ``s`` slope, at 0x104 + 8s
@@ -514,6 +528,7 @@ Output buffer full                                  Section 5.2
 APB access to a core register during a core reset   Ends at once with ``apb_pslverr`` high
 APB reset during a core register access             Completed or abandoned (section 3.2); either is correct
 Counter increment against its read                  The read returns the value before or after the increment
+Events at a saturating counter, several a cycle     Added; the sum stops at 0xFFFF (release 1.2 on)
 ==================================================  ==========================================================
 
 7 Partition Ports

@@ -60,14 +60,17 @@ check-floorplan-selftest: $(PART)/place.def $(PART)/floorplan.def
 	grep -E '^FAIL.*utilization at the floorplan' $(CI_OUT)/selftest/outline.log
 
 # --------------------------------------------------------------------------
-# Sign-off command: lock, design, bench and mutants; early constraints
+# Sign-off command: lock, design, bench and mutants of the ECO; early
+# constraints
 # --------------------------------------------------------------------------
 
-ci-bench-part:
-	$(SIGNOFF) run signoff/hb_part.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/part_bench
+# The lock holds release 1.1.1's RTL and bench unchanged, so the function
+# checks run on the ECO configurations, which read the patched copy.
+ci-bench-part: eco-src
+	$(SIGNOFF) run signoff/hb_part_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/part_bench
 
-ci-bench-top:
-	$(SIGNOFF) run signoff/hb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench
+ci-bench-top: eco-src
+	$(SIGNOFF) run signoff/hb_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench
 
 ci-early-part: $(PART)/place.def
 	$(SIGNOFF) run signoff/hb_part.toml --early $< -j 4 --out $(CI_OUT)/part_early
