@@ -200,7 +200,7 @@ specification, and their tests passed on the unchanged design.
 3 Findings on the Implemented Design
 ====================================
 
-A reading of the landed design, its run records and its layout after both
+A reading of the released design, its run records and its layout after both
 levels first passed sign-off gave the findings below. Each has a test or a
 run that fails on the design as it stood and passes on the fix.
 

@@ -159,7 +159,7 @@ extra4     none     from 13:02        not ended at 15:39
 
 The decks extra0 and extra4, which in the earlier run were the front-end
 and latch-up decks that never ended, had run for 2 h 37 min without a
-report when this was written, and the session had to land. Every other
+report when the run was stopped unfinished. Every other
 deck found nothing; the Metal3 area marker of the earlier block is gone.
 
 The partition's extra rules were run in its whole sign-off run of commit

@@ -147,8 +147,8 @@ when the machine's 47 GB of memory fell to 1 GB free with two such runs
 and a sign-off at once, and the one at 18:35 to keep memory for the
 release run. On release 1.0.1's layout the same decks took up to 10,443 s
 (front end), and the latch-up deck was stopped by the command after 180
-minutes. This run ended with the session, so its front-end and latch-up
-decks did not end. The decks' state at 21:45 is listed below (markers,
+minutes. This run was stopped unfinished at 21:45, so its front-end and
+latch-up decks did not end. The decks' state at 21:45 is listed below (markers,
 and the deck's own run time where it has ended).
 
 =======================  =========  ====================================

@@ -175,15 +175,15 @@ Each new test was run with its mutant switched on, by the mutant's own
 command line from the mutants folder of the sign-off command's function
 run on commit 77e4229 (the same benches and RTL as this release; the
 folder is ``build/so/func_top`` or ``build/so/func_part`` of the working
-checkout). Each line below is that command, as the command wrote it, and
-the first lines of its failure.
+checkout). Each line below is that command, run from the project's root
+and shortened where marked, and the first lines of its failure.
 
 Block mutant 0, ``u_part2.u_pair.last_trailing[50]`` inverted (bit 2 of
 channel 2's trailing time), caught by ``top:trailing``:
 
 ::
 
-   cd /work/main && prlimit --fsize=50000000 --core=0 --stack=1000000000
+   prlimit --fsize=50000000 --core=0 --stack=1000000000
      .../func_top/mutants/bench0/test=trailing.sh +verilator+seed+1
      +verilator+rand+reset+1 +test=trailing +period_ns=9.6 +signoff_mutant=0
    ERROR 68587.2 ns: frame 0: unexpected hit ch 34 lead 845.4094 width 0x500 pileup 0 clustered 0
@@ -363,9 +363,11 @@ tenfold) failed the markers as it should. No layout change follows.
 
 The block's latch-up deck ``extra4`` (LU.c and LU.c1) on its three
 attempts: on release 1.0.1's layout the command stopped it at its
-180-minute time-out (patience 3); on release 1.1's layout it had not
-ended after 2 h 0 min when the session ended; on this layout (patience 5,
-300 minutes) it had not ended after 5 h 7 min when the session landed, past the 300 minutes that the configuration sets, and the command had not yet stopped it. Its outcome is not known.
+180-minute time-out (patience 3); on release 1.1's layout the run was
+stopped unfinished after 2 h 0 min; on this layout (patience 5, 300
+minutes) it was stopped unfinished after 5 h 7 min, past the 300 minutes
+that the configuration sets, which the command had not yet enforced. Its
+outcome is not known.
 
 6 Not Checked or Open
 =====================

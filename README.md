@@ -109,9 +109,10 @@ no tags; each release is named by its commit.
   `make drc-extra-part` for the partition (release 1.1.1 record,
   section 5). The block's latch-up deck with rules LU.c and LU.c1
   (`extra4`) has never ended: on release 1.0.1's layout the command
-  stopped it at its 180-minute time-out, on release 1.1's layout it had
-  not ended after 2 h 0 min when the session ended, and on this layout
-  it had not ended after 5 h 7 min when the session landed, past its 300-minute limit. The latch-up rules LU.c and LU.c1 are therefore not checked at the block; the partition's run of the same deck passed. Every other extra deck ended on this layout with no marker but the three below.
+  stopped it at its 180-minute time-out, on release 1.1's layout the run
+  was stopped unfinished after 2 h 0 min, and on release 1.1.1's layout
+  it was stopped unfinished after 5 h 7 min, past its 300-minute limit,
+  which the command had not yet enforced. The latch-up rules LU.c and LU.c1 are therefore not checked at the block; the partition's run of the same deck passed. Every other extra deck ended on this layout with no marker but the three below.
   On the release 1.1.1 layout the partition's DRC with every extra rule
   (`make drc-extra-part`) passed: all nine decks, the four latch-up decks
   among them, found no marker, in 827 s. The partition's whole sign-off
