@@ -46,26 +46,44 @@ $(ECO_TOP)/netlist.done: $(ECO_TOP)/stamp/netlist.sha
 	grep '^netlist.tcl:' $(ECO_TOP)/netlist.log
 	touch $@
 
+$(ECO_PART)/place.done: $(ECO_PART)/stamp/place.sha
+	ECO_OUT=$(ECO_PART)/edit ECO_SLOW_LIBS="$(PART_SLOW_LIBS)" ECO_FAST_LIBS="$(PART_FAST_LIBS)" \
+	ECO_SDC=$(PART_RESULTS)/5_route.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_THREADS=$(ECO_THREADS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(LAYOUT_SCRIPT) eco/place.tcl > $(ECO_PART)/place.log 2>&1 || (tail -20 $(ECO_PART)/place.log; exit 1)
+	grep -E '^place.tcl:|^worst slack' $(ECO_PART)/place.log
+	touch $@
+
+$(ECO_TOP)/place.done: $(ECO_TOP)/stamp/place.sha $(ECO_PART_VIEW_FILES)
+	ECO_OUT=$(ECO_TOP)/edit ECO_SLOW_LIBS="$(ECO_TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_TOP_FAST_LIBS)" \
+	ECO_SDC=$(TOP_RESULTS)/5_route.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_THREADS=$(ECO_THREADS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(LAYOUT_SCRIPT) eco/place.tcl > $(ECO_TOP)/place.log 2>&1 || (tail -20 $(ECO_TOP)/place.log; exit 1)
+	grep -E '^place.tcl:|^worst slack' $(ECO_TOP)/place.log
+	touch $@
+
 $(ECO_PART)/route.done: $(ECO_PART)/stamp/route.sha
 	rm -rf $(ECO_PART_RESULTS)
 	mkdir -p $(ECO_PART_RESULTS)
 	cp $(PART_RESULTS)/5_route.sdc $(ECO_PART_RESULTS)/5_route.sdc
 	ECO_OUT=$(ECO_PART)/edit ECO_LIBS="$(PART_SLOW_LIBS)" ECO_SDC=$(PART_RESULTS)/5_route.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(ECO_PART_RESULTS) ECO_THREADS=$(ECO_THREADS) \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_hb_part)" \
+	ECO_POST_FILL=$(ECO_POST_FILL_hb_part) REPORTS_DIR=$(ECO_PART)/edit \
 	$(LAYOUT_SCRIPT) eco/route.tcl > $(ECO_PART)/route.log 2>&1 || (tail -20 $(ECO_PART)/route.log; exit 1)
-	grep -E '^(route.tcl|post_fill.tcl):|DRT-0199|ANT-000' $(ECO_PART)/route.log | tail -6
+	grep -E '^(route.tcl|post_fill.tcl|check_grid.tcl):|DRT-0199|ANT-000' $(ECO_PART)/route.log | tail -6
 	touch $@
 
-$(ECO_TOP)/route.done: $(ECO_TOP)/stamp/route.sha $(ECO_PART_VIEW_FILES)
+$(ECO_TOP)/route.done: $(ECO_TOP)/stamp/route.sha
 	rm -rf $(ECO_TOP_RESULTS)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	ECO_OUT=$(ECO_TOP)/edit ECO_LIBS="$(ECO_TOP_SLOW_LIBS)" ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RESULTS_DIR=$(ECO_TOP_RESULTS) ECO_THREADS=$(ECO_THREADS) \
-	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="$(ECO_FILL_hb_top)" \
+	ECO_POST_FILL=$(ECO_POST_FILL_hb_top) REPORTS_DIR=$(ECO_TOP)/edit \
 	$(LAYOUT_SCRIPT) eco/route.tcl > $(ECO_TOP)/route.log 2>&1 || (tail -20 $(ECO_TOP)/route.log; exit 1)
-	grep -E '^(route.tcl|post_fill.tcl):|DRT-0199|ANT-000' $(ECO_TOP)/route.log | tail -6
+	grep -E '^(route.tcl|post_fill.tcl|check_grid.tcl):|DRT-0199|ANT-000' $(ECO_TOP)/route.log | tail -7
 	touch $@
 
 # --------------------------------------------------------------------------
