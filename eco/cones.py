@@ -7,6 +7,7 @@
 
     cones.py --netlist NEW.v --liberty CELLS.lib --lef CELLS.lef ..
              --registers LIST --out PATCH.tcl
+             [--record NEW.tsv --frozen-record FROZEN.tsv]
 
 A cone runs back from a register's D pin through combinational cells and
 ends at register, latch, clock-gate and macro outputs, at input ports and
@@ -144,6 +145,18 @@ def register_names(list_path):
     return names
 
 
+def register_polarity(path):
+    """Instance and polarity of each register in a synthesis register record."""
+    polarity = {}
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) >= 5:
+            polarity[fields[2]] = fields[4]
+    return polarity
+
+
 # --------------------------------------------------------------------------
 # Cones
 # --------------------------------------------------------------------------
@@ -155,6 +168,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--registers", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--record")
+    parser.add_argument("--frozen-record")
     args = parser.parse_args()
 
     sequential, library = sequential_cells(args.liberty)
@@ -207,6 +222,22 @@ def main():
             fail(f"register {register} has no D connection")
         visit(connections["D"])
         targets.append({"inst": register, "pin": "D", "net": connections["D"]})
+
+    # A leaf or changed register that synthesis kept inverted in one netlist
+    # and not in the other would join the wrong signal.
+    if args.record and args.frozen_record:
+        new_polarity = register_polarity(args.record)
+        frozen_polarity = register_polarity(args.frozen_record)
+        registers = {leaf["inst"] for leaf in nets.values() if leaf and "inst" in leaf
+                     and instances[leaf["inst"]][0] in sequential}
+        registers |= {target["inst"] for target in targets}
+        for register in sorted(registers):
+            if register not in new_polarity or register not in frozen_polarity:
+                fail(f"register {register} is missing from a register record")
+            if new_polarity[register] != frozen_polarity[register]:
+                fail(f"register {register} is {new_polarity[register]} in {args.record} "
+                     f"but {frozen_polarity[register]} in {args.frozen_record}")
+        print(f"cones.py: polarity of {len(registers)} registers equal in both records")
 
     # New cells take the netlist's names behind a prefix, so that the
     # report leads back to the synthesized netlist.

@@ -24,7 +24,8 @@ $(ECO_SRC)/done: $(ECO)/stamp/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(patch) &&) true
+	$(foreach patch,$(ECO_PATCHES),grep -q '^@@ ' $(patch) && \
+		patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(patch) &&) true
 	cp $< $@
 
 # --------------------------------------------------------------------------
@@ -41,6 +42,11 @@ ECO_TOP          := $(ECO)/hb_top
 ECO_TOP_RESULTS  := $(ECO_TOP)/orfs/results/ihp-sg13g2/hb_top/eco
 ECO_TOP_SOURCES   = $(TOP_SOURCES:%=$(ECO_SRC)/%)
 ECO_THREADS      ?= 4
+
+# Repair of the new cones aims above the routed result, whose wires the
+# placement's estimate does not see.
+ECO_SETUP_MARGIN ?= 0.2
+ECO_HOLD_MARGIN  ?= 0.1
 
 ECO_PART_VIEWS := $(ECO_PART)/views
 ECO_PART_GDS   := $(ECO_PART_RESULTS)/6_final.gds
@@ -85,17 +91,39 @@ $(ECO_TOP)/stamp/synth.sha: $(KIT_DIR)/done $(ECO_SRC)/done $(ECO_TOP)/synth/sou
 	@flow/common/stamp.sh $@ build/stamp/kit.sha $(ECO_TOP)/synth/sources.f $(ECO_TOP_SOURCES) \
 		tools/synth.tcl $(TOP_SDC_ALL) $(ECO_PART_VIEWS)/hb_part_slow.lib
 
-# The edit reads the frozen database by content, so a rebuilt release
-# 1.1.1 that differs redoes the ECO.
-$(ECO_PART)/stamp/netlist.sha: $(ECO_PART)/patch.tcl $(PART)/final.done FORCE
+# The ECO starts only from the frozen layouts whose DEFs are those of
+# release 1.1.1's release run (eco/frozen.sha256). The edit reads the
+# database by content.
+$(ECO)/frozen.checked: $(PART)/final.def $(TOP)/final.def eco/frozen.sha256
+	sha256sum -c eco/frozen.sha256
+	touch $@
+
+$(ECO_PART)/stamp/netlist.sha: $(ECO_PART)/patch.tcl $(ECO)/frozen.checked FORCE
 	@flow/common/stamp.sh $@ $(ECO_PART)/patch.tcl eco/netlist.tcl $(PART_RESULTS)/6_final.odb
 
-$(ECO_TOP)/stamp/netlist.sha: $(ECO_TOP)/patch.tcl $(TOP)/final.done FORCE
+# The block's database holds the partition's frozen abstract. The ECO's
+# abstract may differ from it only in its antenna figures.
+$(ECO_TOP)/abstract.checked: $(PART_VIEWS)/hb_part.lef $(ECO_PART_VIEWS)/hb_part.lef
+	diff <(grep -v '^ *ANTENNA' $(PART_VIEWS)/hb_part.lef) <(grep -v '^ *ANTENNA' $(ECO_PART_VIEWS)/hb_part.lef)
+	touch $@
+
+$(ECO_TOP)/stamp/netlist.sha: $(ECO_TOP)/patch.tcl $(ECO)/frozen.checked $(ECO_TOP)/abstract.checked FORCE
 	@flow/common/stamp.sh $@ $(ECO_TOP)/patch.tcl eco/netlist.tcl $(TOP_RESULTS)/6_final.odb
 
-$(ECO)/%/stamp/route.sha: $(ECO)/%/netlist.done FORCE
-	@flow/common/stamp.sh $@ $(ECO)/$*/stamp/netlist.sha eco/route.tcl flow/common/layers.tcl \
-		flow/common/post_fill.tcl -s "threads $(ECO_THREADS)"
+$(ECO)/%/stamp/place.sha: $(ECO)/%/netlist.done FORCE
+	@flow/common/stamp.sh $@ $(ECO)/$*/stamp/netlist.sha eco/place.tcl \
+		-s "threads $(ECO_THREADS) margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)"
+
+# Each level keeps its own fill cells and post-fill hook
+ECO_FILL_hb_part      := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+ECO_FILL_hb_top       := sg13g2_fill_1 sg13g2_fill_2
+ECO_POST_FILL_hb_part := flow/common/post_fill.tcl
+ECO_POST_FILL_hb_top  := flow/hb_top/post_fill.tcl
+
+$(ECO)/%/stamp/route.sha: $(ECO)/%/place.done FORCE
+	@flow/common/stamp.sh $@ $(ECO)/$*/stamp/place.sha eco/route.tcl flow/common/layers.tcl \
+		flow/common/post_fill.tcl flow/hb_top/post_fill.tcl flow/hb_top/check_grid.tcl \
+		-s "fill $(ECO_FILL_$*)"
 
 $(ECO_PART)/stamp/final.sha: $(ECO_PART)/route.done FORCE
 	@flow/common/stamp.sh $@ $(ECO_PART)/stamp/route.sha $(PART_CONFIG)
@@ -113,17 +141,19 @@ $(ECO_TOP)/stamp/views.sha: $(ECO_TOP)/extraction.done FORCE
 # Cones of the changed registers
 # --------------------------------------------------------------------------
 
-$(ECO_PART)/patch.tcl: $(ECO_PART)/synth/hb_part.v eco/hb_part.registers eco/cones.py
+$(ECO_PART)/patch.tcl: $(ECO_PART)/synth/hb_part.v eco/hb_part.registers eco/cones.py $(ECO_PART_LEFS) $(PART)/final.done
 	python3 eco/cones.py --netlist $< --registers eco/hb_part.registers --out $@ \
+		--record $(ECO_PART)/synth/registers.tsv --frozen-record $(PART)/synth/registers.tsv \
 		--liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_PART_LEFS:%=--lef %) \
 		> $(ECO_PART)/cones.log || (cat $(ECO_PART)/cones.log; exit 1)
-	head -1 $(ECO_PART)/cones.log
+	head -2 $(ECO_PART)/cones.log
 
-$(ECO_TOP)/patch.tcl: $(ECO_TOP)/synth/hb_top.v eco/hb_top.registers eco/cones.py $(ECO_PART_VIEWS)/hb_part.lef
+$(ECO_TOP)/patch.tcl: $(ECO_TOP)/synth/hb_top.v eco/hb_top.registers eco/cones.py $(ECO_TOP_LEFS) $(TOP)/final.done
 	python3 eco/cones.py --netlist $< --registers eco/hb_top.registers --out $@ \
+		--record $(ECO_TOP)/synth/registers.tsv --frozen-record $(TOP)/synth/registers.tsv \
 		--liberty $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_TOP_LEFS:%=--lef %) \
 		> $(ECO_TOP)/cones.log || (cat $(ECO_TOP)/cones.log; exit 1)
-	head -1 $(ECO_TOP)/cones.log
+	head -2 $(ECO_TOP)/cones.log
 
 # --------------------------------------------------------------------------
 # Tables of the frozen check
@@ -148,7 +178,7 @@ eco-frozen-update: $(ECO_PART)/frozen.toml $(ECO_TOP)/frozen.toml
 
 .PHONY: eco-signoff-part eco-signoff-top eco-level-folders eco-handoff eco-own-checks
 
-eco-signoff-part: eco-part eco-views-part
+eco-signoff-part: eco-part eco-views-part eco-frozen-tables
 	$(SIGNOFF) run signoff/hb_part_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_part) --out build/signoff/hb_part_eco
 
 eco-signoff-top: eco-signoff-part eco-top
@@ -166,9 +196,10 @@ eco-signoff-top: eco-signoff-part eco-top
 eco-level-folders: eco-views-part eco-views-top $(ECO_PART)/extraction.done $(ECO_TOP)/extraction.done
 	$(foreach level,hb_part hb_top,cp build/$(level)/floorplan.def $(ECO)/$(level)/floorplan.def && \
 		cp $(ECO)/$(level)/final.def $(ECO)/$(level)/place.def && \
-		touch $(ECO)/$(level)/floorplan.done $(ECO)/$(level)/place.done &&) true
+		touch $(ECO)/$(level)/floorplan.done &&) true
 
 ECO_LEVEL_VARS = PART=$(ECO_PART) TOP=$(ECO_TOP) PART_RESULTS=$(ECO_PART_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	HANDOFF=$(ECO)/handoff \
 	PART_VIEWS=$(ECO_PART_VIEWS) PART_GDS=$(ECO_PART_GDS) HANDOFF_LAYOUTS= \
 	VIEWS_SIGNOFF=build/signoff/hb_top_eco PART_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
 	TIMING_TOP_NETLIST=$(ECO_TOP)/final.v TIMING_PART_NETLIST=$(ECO_PART)/final.v \

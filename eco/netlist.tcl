@@ -3,7 +3,8 @@
 # ECO netlist edit and placement on a routed database
 # ==========================================================================
 # ECO_START: the frozen routed database. ECO_PATCH: the cones of cones.py.
-# ECO_OUT: folder of eco_1_netlist.odb and the lists of cells and nets.
+# ECO_OUT: folder of eco_1_netlist.odb, the lists of cells and nets, and
+# the spans that swept cells left.
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -55,10 +56,11 @@ proc is_logic {inst} {
   return [expr {[$master getType] eq "CORE" && ![dict exists $::sequential [$master getName]]}]
 }
 
+# An antenna diode is no load: a net that feeds only diodes is dead.
 proc load_count {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT" && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
       incr loads
     }
   }
@@ -113,11 +115,9 @@ foreach entry $patch_nets {
       set net [odb::dbNet_create $block "eco_net_[dict size $net_map]"]
     }
     port {
-      set term [$block findBTerm $where]
-      if {$term eq "NULL"} {
-        error "netlist.tcl: no port $where"
-      }
-      set net [$term getNet]
+      # The frozen flow buffers its input ports, and a new load on the
+      # port's own net would bypass that buffer.
+      error "netlist.tcl: cone leaf at input port $where, which this edit does not map"
     }
     pin {
       set iterm [[find_inst $where] findITerm $pin]
@@ -183,6 +183,19 @@ while {$swept} {
         lappend nets [$iterm getNet]
       }
     }
+
+    # Diodes on the dead outputs go with the cell
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set diode [$load getInst]
+        if {[[$diode getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        lappend removed [list logic [$diode getName] [[$diode getMaster] getName]]
+        set box [$diode getBBox]
+        lappend freed [list [$box xMin] [$box yMin] [$box xMax]]
+        odb::dbInst_destroy $diode
+      }
+    }
     lappend removed [list logic $name [[$inst getMaster] getName]]
     set box [$inst getBBox]
     lappend freed [list [$box xMin] [$box yMin] [$box xMax]]
@@ -200,6 +213,7 @@ while {$swept} {
   }
 }
 puts "netlist.tcl: [llength $removed] old cells swept, [llength $added] new cells"
+
 
 # --------------------------------------------------------------------------
 # Placement
@@ -245,109 +259,16 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
-# Room: spans of fill cells and of swept cells in each row
-set rows [dict create]
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  dict set rows $y [list $x [[$row getSite] getWidth] [$row getOrient]]
-}
-set spans [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-foreach span $freed {
-  lassign $span x0 y x1
-  dict lappend spans $y [list $x0 $x1]
-}
-set free [dict create]
-dict for {y list} $spans {
-  set merged {}
-  foreach span [lsort -integer -index 0 $list] {
-    lassign $span x0 x1
-    if {[llength $merged] && [lindex $merged end 1] >= $x0} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
-    } else {
-      lappend merged [list $x0 $x1]
-    }
-  }
-  dict set free $y $merged
-}
-set row_ys [lsort -integer [dict keys $free]]
-
-# Nearest span that holds the cell, on the sites of its row
-proc take_room {width target_x target_y} {
-  set best ""
-  set best_cost ""
-  foreach y $::row_ys {
-    set dy [expr {abs($y - $target_y)}]
-    if {$best_cost ne "" && $dy >= $best_cost} continue
-    lassign [dict get $::rows $y] origin site
-    set index 0
-    foreach span [dict get $::free $y] {
-      lassign $span x0 x1
-      set x [expr {max($x0, min($x1 - $width, $target_x - $width / 2))}]
-      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
-      if {$x + $width <= $x1} {
-        set cost [expr {$dy + abs($x + $width / 2 - $target_x)}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-          set best_cost $cost
-          set best [list $y $index $x]
-        }
-      }
-      incr index
-    }
-  }
-  if {$best eq ""} {
-    error "netlist.tcl: no room for a cell of width $width"
-  }
-  lassign $best y index x
-  lassign [lindex [dict get $::free $y] $index] x0 x1
-  set parts {}
-  if {$x > $x0} {
-    lappend parts [list $x0 $x]
-  }
-  if {$x + $width < $x1} {
-    lappend parts [list [expr {$x + $width}] $x1]
-  }
-  dict set ::free $y [lreplace [dict get $::free $y] $index $index {*}$parts]
-  return [list $x $y]
-}
-
-set placed_boxes [dict create]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
+# The places are rough; eco/place.tcl repairs and legalizes
+foreach inst $added {
   if {[dict exists $position [$inst getName]]} {
-    lassign [dict get $position [$inst getName]] target_x target_y
+    $inst setLocation {*}[dict get $position [$inst getName]]
   } else {
-    lassign [center [lindex [$block getInsts] 0]] target_x target_y
+    set die [$block getDieArea]
+    $inst setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
   }
-  set width [[$inst getMaster] getWidth]
-  lassign [take_room $width $target_x $target_y] x y
-  $inst setOrient [lindex [dict get $rows $y] 2]
-  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  dict lappend placed_boxes $y [list $x [expr {$x + $width}]]
 }
-
-# Fill cells under a new cell are displaced; the gaps are filled again
-# after routing.
-set displaced 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  set box [$inst getBBox]
-  if {![dict exists $placed_boxes [$box yMin]]} continue
-  foreach span [dict get $placed_boxes [$box yMin]] {
-    lassign $span x0 x1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0} {
-      lappend removed [list fill [$inst getName] [[$inst getMaster] getName]]
-      odb::dbInst_destroy $inst
-      incr displaced
-      break
-    }
-  }
-}
-puts "netlist.tcl: $displaced fill cells displaced"
 
 global_connect
 
@@ -364,9 +285,9 @@ foreach entry $removed {
 }
 close $channel
 
-set channel [open $::env(ECO_OUT)/added.txt w]
-foreach inst $added {
-  puts $channel "[$inst getName]\t[[$inst getMaster] getName]"
+set channel [open $::env(ECO_OUT)/freed.txt w]
+foreach span $freed {
+  puts $channel [join $span "\t"]
 }
 close $channel
 
