@@ -384,3 +384,104 @@ record with their reasons.
      - None in the design: a stale rising edge as every channel's last
        edge, then idle cycles, with the counters checked
      - ``part:stale_idle``
+
+6 Review of the Release 1.2 ECO Plan
+====================================
+
+The ECO plan of release 1.2 (``doc/eco.rst``), its scripts in ``eco/``,
+the make rules and the ECO's sign-off configurations were read by a
+reviewer who had no part in them, with the trial results of both levels
+at hand. The review was held after the first trial ECO runs of
+development and before the ECO's release run, so the fixes below were in
+place for that run. Each finding, its fix and the run or check that
+covers it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The block's new cones of ``COUNT_LOST`` missed setup by 0.898 ns
+       at the slow corner (16 endpoints). The cells kept their synthesis
+       sizes on a path that crosses 760 um, and the old cone's repair
+       buffers were swept with it.
+     - Major
+     - A repair stage (``eco/place.tcl``) sizes and buffers the new cones
+       with every frozen cell and net held, ahead of their legal
+       placement
+     - The block ECO's ``slack`` check in the release run
+   * - R36
+     - The bench patch was empty, so the runs named ``saturate`` did not
+       exist, and an empty patch applied without an error.
+     - Major
+     - The bench patch with a ``saturate`` run at each level; ``make
+       eco-src`` refuses a patch without a hunk
+     - ``bench``, ``coverage``, ``mutants`` and ``gatesim`` of both ECO
+       configurations, and CI
+   * - R37
+     - The RTL check leaves the overflow counter's bits undecided and
+       rests them on random runs, which never reach 0xFFFF.
+     - Minor
+     - The ``saturate`` runs drive every saturating counter across
+       0xFFFF, with several events in one cycle where a counter takes
+       them; the equivalence check proves the layout equal to the patched
+       netlist
+     - ``part:saturate`` and ``top:saturate`` in ``bench`` and in
+       ``gatesim`` on the final netlist
+   * - R38
+     - The ECO started from whatever make had rebuilt as release 1.1.1,
+       with nothing tying it to the signed-off layouts.
+     - Major
+     - ``eco/frozen.sha256`` holds the DEF hashes of release 1.1.1's
+       release run; the ECO stops unless the rebuilt DEFs match
+     - ``sha256sum -c`` in the release run's log
+   * - R39
+     - Neither ECO configuration had a row in ``runs/signoff.csv``, so
+       their ``record`` checks failed.
+     - Major
+     - ``make eco-record`` writes the rows, which are committed
+     - ``record`` in both ECO runs
+   * - R40
+     - The router moved wires of nets that the edit did not touch, clock
+       nets among them (11 at the partition, 7 at the block).
+     - Minor
+     - Global routing is now incremental on the touched nets. The
+       detailed router may still move neighbours to make way, which the
+       frozen check does not judge; the record compares the wires
+     - The release 1.2 record's wire comparison
+   * - R41
+     - The block's database holds the frozen partition abstract while its
+       timing and GDS take the ECO's views.
+     - Minor
+     - Before the block's edit, make compares the two abstracts and stops
+       on any difference but their antenna figures
+     - ``abstract.checked`` in the release run
+   * - R42
+     - The block's ECO filled with the partition's fill cells and skipped
+       the block's grid check after fill.
+     - Minor
+     - Each level's fill cells and post-fill hook, as its frozen flow has
+       them
+     - ``check_grid.tcl`` lines in the block ECO's routing log
+   * - R43
+     - The frozen-table comparison ran after the sign-off that reads the
+       tables, and the ECO's hand-off overwrote the frozen release's.
+     - Minor
+     - The partition's ECO sign-off depends on the comparison; the ECO's
+       hand-off goes to ``build/eco/handoff``
+     - ``make signoff``
+   * - R44
+     - The stage stamps missed the fill cells and hooks, and the scripts
+       had weak spots this ECO does not reach: a diode kept a swept cell's
+       output alive, an input-port leaf bypassed the port buffer, and a
+       register's polarity was not compared between the netlists.
+     - Minor
+     - Stamps take the fill and hooks; diodes on dead outputs are removed
+       with the cell; a port leaf stops the edit; both register records
+       are compared. Tool versions are not stamped, as in the frozen flow
+     - ``cones.py`` and ``netlist.tcl`` logs of the release run

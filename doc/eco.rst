@@ -63,43 +63,56 @@ The changed registers are listed by instance name in
 ``eco/hb_part.registers`` and ``eco/hb_top.registers``: 112 bits at the
 partition and 48 at the block. Synthesis keeps every register's name one
 for one with the RTL, and the routed database has the same names after the
-scan swap, so a register is found in both by its name.
+scan swap, so a register is found in both by its name. The synthesis
+register records of the frozen and the patched netlist must give every
+leaf and changed register the same polarity, or the script stops.
 
 ``eco/cones.py`` reads the patched RTL's netlist and walks back from each
 changed register's D pin through combinational cells. A walk ends at the
 output of a flip-flop, latch, clock gate or macro, or at an input port.
-Tie cells are copied with the cone. The script writes the cone's cells
+Tie cells are copied with the cone. An input port as a leaf stops the
+edit, because the frozen flow buffers its inputs and a new load on the
+port's own net would bypass that buffer. The script writes the cone's cells
 with their connections, and names each net either as new or as a leaf that
 the routed database already has. New cells keep the netlist's names behind
 the prefix ``eco_``.
 
 ``eco/netlist.tcl`` applies the cones to the frozen ``6_final.odb`` by
-query. It first collects the old cones in the same way, from the D pins of
+query. Make runs it only once the frozen DEFs equal those of release
+1.1.1's release run, whose hashes are held in ``eco/frozen.sha256``. It first collects the old cones in the same way, from the D pins of
 the routed registers. It then creates the new cells and nets, joins the
 leaves to the existing nets of the same register pins or ports, and moves
 each register's D pin to its new cone. Old cells whose outputs nobody reads
-any more are swept until none is left. A cell that also serves other logic
-stays, because its output is still read.
+any more are swept until none is left, with any antenna diode on their
+outputs. A cell that also serves other logic stays, because its output is
+still read.
 
-4 Placement
-===========
+4 Repair and Placement
+======================
 
-Each new cell is aimed at the mean place of the cells that it connects to,
-and cells that connect only to new cells follow their neighbours over
-twelve rounds. The room for new cells is the rows' spans of fill cells and
-of swept cells. Each new cell takes the nearest span that holds it, on the
-sites of its row and in the row's orientation. Fill cells under a new cell
-are removed. No other cell of the frozen database moves, so no legalizer
-runs, and ``check_placement`` confirms the result.
+Each new cell is first put at the mean place of the cells that it connects
+to, and cells that connect only to new cells follow their neighbours over
+twelve rounds. ``eco/place.tcl`` then repairs the new cones at both
+corners, with every frozen cell and net held by ``dont_touch``, so that
+only new cells are sized and only new nets are buffered. Repair aims at
+0.2 ns of setup and 0.1 ns of hold, above the routed result, because the
+placement's estimate does not see the final wires.
+
+The room for new cells is the rows' spans of fill cells and of swept
+cells. Each new or repair cell, the widest first, takes the nearest span
+that holds it, on the sites of its row and in the row's orientation. Fill
+cells under a new cell are removed. No other cell of the frozen database
+moves, so no legalizer runs, and ``check_placement`` confirms the result.
 
 5 Routing and Finishing
 =======================
 
 ``eco/route.tcl`` removes the wires of every net whose pins changed (the
-new nets have none), routes globally, and routes in detail. The router
-keeps the wires of all other nets, though it may move them to make way.
-Fill cells are then placed in the gaps, with the frozen flow's rule that
-takes out lone one-site fill cells. The stock flow's finishing steps (the
+new nets have none), routes them in an incremental global route, and
+routes in detail. The router keeps the wires of all other nets, though it
+may move them to make way. Fill cells are then placed in the gaps, with
+each level's own fill cells and post-fill hook: the rule that takes out
+lone one-site fill cells, and at the block the grid check. The stock flow's finishing steps (the
 final report, the GDS merge) run in the flow variant ``eco`` of each
 level's own work folder, and the views, parasitics and hand-off files are
 made from that result as for the frozen level.
@@ -125,6 +138,9 @@ on the check's figures bound the cells added, removed, resized and moved
 The partition's pins and outline do not change. The block's ECO reads the
 partition ECO's LEF, Liberty views and GDS, through the same variables
 (``PART_VIEWS``, ``PART_GDS``) as the frozen block flow. The block's
+database holds the frozen partition abstract, so make compares the two
+abstracts before the block's edit and stops on any difference but their
+antenna figures. The block's
 synthesis and routing time the partition by its new views, and the GDS
 merge takes its new GDS. The block's configuration names the partition
 ECO's views, GDS and sign-off report under its ``hb_part`` macro, so that
@@ -156,4 +172,9 @@ Target                  Result
 ``eco-views-top``       The block ECO's LEF and Liberty views
 ``eco-frozen-tables``   Comparison of the committed frozen tables
 ``eco-frozen-update``   Copy of the built tables into ``signoff/``
+``eco-signoff-part``    Sign-off of the partition ECO
+``eco-signoff-top``     Sign-off of the block ECO, after the partition's
+``eco-handoff``         Hand-off files of the ECO levels
+``eco-own-checks``      The project's own checks on the ECO levels
+``eco-record``          The ECO levels' rows in ``runs/signoff.csv``
 ======================  ===================================================

@@ -213,3 +213,12 @@ eco-handoff: eco-level-folders
 
 eco-own-checks: eco-level-folders
 	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL_VARS)
+
+# The ECO levels' rows in runs/signoff.csv, renewed as for the frozen levels
+.PHONY: eco-record
+
+eco-record: eco-part eco-views-part eco-top
+	$(SIGNOFF) run signoff/hb_part_eco.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_part) \
+		--out build/so/record_hb_part_eco
+	$(SIGNOFF) run signoff/hb_top_eco.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_top) \
+		--out build/so/record_hb_top_eco
