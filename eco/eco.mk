@@ -176,7 +176,7 @@ eco-frozen-update: $(ECO_PART)/frozen.toml $(ECO_TOP)/frozen.toml
 # Sign-off of the ECO levels
 # --------------------------------------------------------------------------
 
-.PHONY: eco-signoff-part eco-signoff-top eco-level-folders eco-handoff eco-own-checks
+.PHONY: eco-signoff-part eco-signoff-top eco-handoff eco-own-checks
 
 eco-signoff-part: eco-part eco-views-part eco-frozen-tables
 	$(SIGNOFF) run signoff/hb_part_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_part) --out build/signoff/hb_part_eco
@@ -188,31 +188,39 @@ eco-signoff-top: eco-signoff-part eco-top
 # Hand-off and own checks of the ECO levels
 # --------------------------------------------------------------------------
 
-# The hand-off and the own checks run by the frozen levels' rules, with the
-# level folders pointed at the ECO's. The frozen rules must not rebuild
-# those folders, so their stage markers are taken as they stand (make -o).
-# The floorplan check reads the ECO's final DEF against the frozen
-# floorplan.
-eco-level-folders: eco-views-part eco-views-top $(ECO_PART)/extraction.done $(ECO_TOP)/extraction.done
-	$(foreach level,hb_part hb_top,cp build/$(level)/floorplan.def $(ECO)/$(level)/floorplan.def && \
-		cp $(ECO)/$(level)/final.def $(ECO)/$(level)/place.def && \
-		touch $(ECO)/$(level)/floorplan.done &&) true
+# The hand-off and the own checks run by the frozen levels' rules, with
+# their data pointed at the ECO's layouts, views and parasitics. The level
+# folders themselves stay those of the frozen release, whose stages are
+# then up to date, so that nothing of the frozen release is rebuilt.
+# The floorplan check reads the ECO's final DEFs against the frozen
+# floorplans.
+ECO_READY = eco-views-part eco-views-top $(ECO_PART)/extraction.done $(ECO_TOP)/extraction.done
 
-ECO_LEVEL_VARS = PART=$(ECO_PART) TOP=$(ECO_TOP) PART_RESULTS=$(ECO_PART_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) \
-	HANDOFF=$(ECO)/handoff \
-	PART_VIEWS=$(ECO_PART_VIEWS) PART_GDS=$(ECO_PART_GDS) HANDOFF_LAYOUTS= \
-	VIEWS_SIGNOFF=build/signoff/hb_top_eco PART_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v \
+ECO_SIGNED = $(ECO_TOP)/final.def $(ECO_TOP_RESULTS)/6_final.gds $(ECO_PART_GDS) \
+	$(ECO_PART_VIEW_FILES) $(TOP_SDC_MODES) $(PART_SDC_MODES)
+
+ECO_CHECK_VARS = HANDOFF=$(ECO)/handoff HANDOFF_LAYOUTS= \
+	HANDOFF_RESULTS_hb_part=$(ECO_PART_RESULTS) HANDOFF_RESULTS_hb_top=$(ECO_TOP_RESULTS) \
+	HANDOFF_VIEWS_hb_part=$(ECO_PART_VIEWS) HANDOFF_VIEWS_hb_top=$(ECO_TOP)/views \
+	HANDOFF_EXTRACTION_hb_part=$(ECO_PART)/extraction/parasitics \
+	HANDOFF_EXTRACTION_hb_top=$(ECO_TOP)/extraction/parasitics \
+	'HANDOFF_SIGNED=$(ECO_SIGNED)' VIEWS_SIGNOFF=build/signoff/hb_top_eco \
 	TIMING_TOP_NETLIST=$(ECO_TOP)/final.v TIMING_PART_NETLIST=$(ECO_PART)/final.v \
 	TIMING_PART_VIEWS=$(ECO_PART_VIEWS) TIMING_SIGNOFF_hb_top=$(ECO_TOP)/extraction \
-	TIMING_SIGNOFF_hb_part=$(ECO_PART)/extraction RTL_DIR=$(ECO_SRC)/rtl \
-	$(foreach level,$(ECO_PART) $(ECO_TOP),$(foreach marker,floorplan.done place.done final.done \
-		extraction.done stamp/views.sha,-o $(level)/$(marker)))
+	TIMING_SIGNOFF_hb_part=$(ECO_PART)/extraction TIMING_WORK=$(ECO)/checks/timing_inputs \
+	CHECK_DEF_part=$(ECO_PART)/final.def CHECK_DEF_top=$(ECO_TOP)/final.def \
+	CHECK_PART_LEF=$(ECO_PART_VIEWS)/hb_part.lef \
+	FLOORPLAN_LOG_part=$(ECO_PART)/floorplan_check.log FLOORPLAN_LOG_top=$(ECO_TOP)/floorplan_check.log
 
-eco-handoff: eco-level-folders
-	$(MAKE) --no-print-directory handoff $(ECO_LEVEL_VARS)
+# The scan and four-state scripts take their netlists and RTL from the
+# environment.
+ECO_CHECK_ENV = PART_NETLIST=$(ECO_PART)/final.v TOP_NETLIST=$(ECO_TOP)/final.v RTL_DIR=$(ECO_SRC)/rtl
 
-eco-own-checks: eco-level-folders
-	$(MAKE) --no-print-directory own-checks $(ECO_LEVEL_VARS)
+eco-handoff: $(ECO_READY)
+	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS)
+
+eco-own-checks: $(ECO_READY) gds-part gds-top
+	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 # The ECO levels' rows in runs/signoff.csv, renewed as for the frozen levels
 .PHONY: eco-record

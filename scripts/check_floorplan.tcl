@@ -489,27 +489,35 @@ proc clock_root {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-# The chain's next SCD pin, or scan_out port, behind any buffers and delay
-# cells that the flow has added
-proc chain_sinks {net depth} {
+# The chain's next SCD pin, or scan_out port, behind any buffers, delay
+# cells and inverter pairs that the flow has added. Timing repair after the
+# tree can put an inverter pair between a flop and the next one's SCD, so a
+# sink counts only behind an even number of inverters.
+proc chain_sinks {net depth {inverted 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
+    set master [[[$iterm getInst] getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend sinks [list flop [$iterm getInst]]
-    } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      if {!$inverted} {
+        lappend sinks [list flop [$iterm getInst]]
+      }
+    } elseif {$depth > 0 && [regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+      set parity [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
       foreach out [[$iterm getInst] getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend sinks {*}[chain_sinks [$out getNet] [expr {$depth - 1}]]
+          lappend sinks {*}[chain_sinks [$out getNet] [expr {$depth - 1}] $parity]
         }
       }
     }
   }
-  foreach bterm [$net getBTerms] {
-    if {[regexp {^scan_out} [$bterm getName]]} {
-      lappend sinks [list port $bterm]
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out} [$bterm getName]]} {
+        lappend sinks [list port $bterm]
+      }
     }
   }
   return $sinks

@@ -34,7 +34,7 @@ check-scan-selftest:
 	scripts/scan_flush.sh part --selftest $(SCAN_SELFTEST_PART_CHAIN)
 	scripts/scan_flush.sh top --selftest $(SCAN_SELFTEST_TOP_CHAIN)
 	mkdir -p $(CHECK_SCRATCH)/gate_fault
-	sed -e "/$(SCAN_GATE_FAULT) /{n;s/\.SCE([^)]*)/.SCE(1'b0)/;}" $(PART)/final.v \
+	sed -e "/$(SCAN_GATE_FAULT) /{n;s/\.SCE([^)]*)/.SCE(1'b0)/;}" $${PART_NETLIST:-build/hb_part/final.v} \
 		> $(CHECK_SCRATCH)/gate_fault/hb_part.v
 	grep -A1 '$(SCAN_GATE_FAULT) ' $(CHECK_SCRATCH)/gate_fault/hb_part.v | grep -q "SCE(1'b0)"
 	if PART_NETLIST=$(CHECK_SCRATCH)/gate_fault/hb_part.v SCAN_TAG=gate_fault scripts/scan_flush.sh part \

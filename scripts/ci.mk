@@ -29,22 +29,30 @@ PART_CHECK_ENV = CHECK_LEVEL=hb_part CHECK_CONFIG=flow/hb_part/config.mk \
 TOP_CHECK_ENV = CHECK_LEVEL=hb_top CHECK_CONFIG=flow/hb_top/config.mk \
 	CHECK_CHAINS=4 CHECK_HALO="hb_part 5.04 RM_* 10.08" CHECK_UTILIZATION="14.5 18" \
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
-	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PART_VIEWS)/hb_part.lef"
+	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHECK_PART_LEF)"
 
-check-floorplan-part: $(PART)/place.def $(PART)/floorplan.def
+# The placed DEF, the partition abstract and the log of each check; the
+# ECO's checks name its final DEFs against the frozen floorplans
+CHECK_DEF_part     ?= $(PART)/place.def
+CHECK_DEF_top      ?= $(TOP)/place.def
+CHECK_PART_LEF     ?= $(PART_VIEWS)/hb_part.lef
+FLOORPLAN_LOG_part ?= $(PART)/floorplan_check.log
+FLOORPLAN_LOG_top  ?= $(TOP)/floorplan_check.log
+
+check-floorplan-part: $(CHECK_DEF_part) $(PART)/floorplan.def
 	$(PART_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(PART)/floorplan.def $(FLOORPLAN_CHECK) \
-		> $(PART)/floorplan_check.log 2>&1 || (grep -E '^(FAIL|Error)' $(PART)/floorplan_check.log; exit 1)
-	grep -E '^(PASS|FAIL|NOTE)' $(PART)/floorplan_check.log
+		> $(FLOORPLAN_LOG_part) 2>&1 || (grep -E '^(FAIL|Error)' $(FLOORPLAN_LOG_part); exit 1)
+	grep -E '^(PASS|FAIL|NOTE)' $(FLOORPLAN_LOG_part)
 
-check-floorplan-top: $(TOP)/place.def $(TOP)/floorplan.def
+check-floorplan-top: $(CHECK_DEF_top) $(TOP)/floorplan.def
 	$(TOP_CHECK_ENV) CHECK_DEF=$< CHECK_FLOORPLAN_DEF=$(TOP)/floorplan.def $(FLOORPLAN_CHECK) \
-		> $(TOP)/floorplan_check.log 2>&1 || (grep -E '^(FAIL|Error)' $(TOP)/floorplan_check.log; exit 1)
-	grep -E '^(PASS|FAIL|NOTE)' $(TOP)/floorplan_check.log
+		> $(FLOORPLAN_LOG_top) 2>&1 || (grep -E '^(FAIL|Error)' $(FLOORPLAN_LOG_top); exit 1)
+	grep -E '^(PASS|FAIL|NOTE)' $(FLOORPLAN_LOG_top)
 
 # The check must fail on a partition whose calibration macro is turned
 # upside down (S, which only a rotation gives), and on an outline a tenth
 # wider and higher than the partition's with the same cells.
-check-floorplan-selftest: $(PART)/place.def $(PART)/floorplan.def
+check-floorplan-selftest: $(CHECK_DEF_part) $(PART)/floorplan.def
 	mkdir -p $(CI_OUT)/selftest
 	sed -E '/RM_IHPSG13_1P_1024x32_c2_bm_bist/ s/\) N ;/) S ;/' $< > $(CI_OUT)/selftest/rotated.def
 	if $(PART_CHECK_ENV) CHECK_DEF=$(CI_OUT)/selftest/rotated.def CHECK_FLOORPLAN_DEF=$(PART)/floorplan.def \
