@@ -12,7 +12,10 @@ hardened partition ``hb_part``. The layout figures in these notes were read
 from the layouts of release 1.1 (commit 5e6ca26, the release run of
 ``runs/release_1_1.rst``), unless a table names another run. Release 1.1.1
 (commit b77bc7e, ``runs/release_1_1_1.rst``) has the same layouts, byte for
-byte in its DEFs, and its release run signed off both levels.
+byte in its DEFs, and its release run signed off both levels. Release 1.2
+(``runs/release_1_2.rst``) is a functional ECO on release 1.1.1's routed
+layouts of both levels, and section 11 lists what it changes for chip
+integration.
 
 1 Outline and Partitions
 ========================
@@ -432,11 +435,18 @@ It is set to the smallest delivery delay of the slower edge stream, and is
 written before the first ``frame_sync`` after a core reset, because a
 change while the time base is loaded may lose hits as late or ahead.
 
+From release 1.2 on, the loss and error counters stop at 0xFFFF, and the
+event counters (``FRAME_NUMBER``, the frame and hit counts) wrap. Software
+must read the wrapping counters at least once a second and take
+differences, as the interface specification, section 6.2, explains.
+
 9 Hand-off Views
 ================
 
 ``make handoff`` writes the views of both levels into
-``build/handoff/hb_part/`` and ``build/handoff/hb_top/``. All files are
+``build/handoff/hb_part/`` and ``build/handoff/hb_top/``, and ``make
+eco-handoff`` writes those of release 1.2's ECO levels into
+``build/eco/handoff/``, by the same rules. All files are
 copied from the layouts at one moment, and the hand-off stops if a source
 changes during the copy. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' fast views at
@@ -555,3 +565,38 @@ The gaps known at the time of writing are listed below.
        does not judge current density. It writes the current of every grid
        segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in each
        level's sign-off folder), which no check of the project reads.
+
+11 Changes in Release 1.2
+=========================
+
+Release 1.2 makes ten loss and error counters saturate (interface
+specification, sections 6.2 and 6.3). It was made as a functional ECO on
+release 1.1.1's routed databases (``doc/eco.rst``): only the counters'
+input logic was replaced, and no cell of release 1.1.1 was moved or
+resized. The changes for chip integration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ports, pins and outline of both levels
+     - Unchanged. The frozen check of each ECO configuration held ports,
+       pins, pin order and outline to release 1.1.1's.
+   * - Power grid and feed points
+     - Unchanged, so the feed-point tables of both levels stand.
+   * - Clock tree
+     - Its cells, places and sinks are release 1.1.1's at both levels
+       (frozen check). The router moved some clock wires to make way, so
+       the insertion delays in section 4 are those of the release 1.2
+       run.
+   * - Partition views (LEF, Liberty at three corners) and GDS
+     - New. The LEF differs from release 1.1.1's only in the antenna
+       figures of its pins. The block holds the new views and GDS.
+   * - Block views (LEF, Liberty at three corners), GDS, netlist, SPEF and
+       hand-off SDCs
+     - New, from the release 1.2 run, in ``build/eco/handoff/``.
+   * - Programming
+     - Unchanged, but the loss and error counters stop at 0xFFFF (section 8).
+
