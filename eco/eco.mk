@@ -230,3 +230,23 @@ eco-record: eco-part eco-views-part eco-top
 		--out build/so/record_hb_part_eco
 	$(SIGNOFF) run signoff/hb_top_eco.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_top) \
 		--out build/so/record_hb_top_eco
+
+# --------------------------------------------------------------------------
+# New runs on the frozen RTL
+# --------------------------------------------------------------------------
+
+# The patched bench against the frozen RTL: the saturate run must fail
+# there and every other run pass, at both levels.
+.PHONY: eco-new-runs-on-frozen
+
+ECO_ON_FROZEN := $(ECO)/on_frozen
+
+eco-new-runs-on-frozen: eco-src
+	for level in hb_part hb_top; do \
+		python3 eco/on_frozen.py --config signoff/$${level}_eco.toml --out $(ECO_ON_FROZEN)/$$level || exit 1; \
+		$(SIGNOFF) run $(ECO_ON_FROZEN)/$$level/config.toml --only bench -j 4 --out $(ECO_ON_FROZEN)/$$level/run \
+			> $(ECO_ON_FROZEN)/$$level/run.log 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR) +bench|^ +fail ' $(ECO_ON_FROZEN)/$$level/run.log; \
+		test "$$(grep -c '^ *fail run/' $(ECO_ON_FROZEN)/$$level/run.log)" -eq 1 || exit 1; \
+		grep -q '^ *fail run/test=saturate: BENCH FAIL' $(ECO_ON_FROZEN)/$$level/run.log || exit 1; \
+	done
