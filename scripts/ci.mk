@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CI_OUT    := build/ci
 KIT_LEF   := $(KIT_DIR)/lef
 
-.PHONY: ci ci-bench-part ci-bench-top ci-early-part ci-early-top \
+.PHONY: ci ci-bench ci-bench-part ci-bench-top ci-early-part ci-early-top \
 	check-floorplan-part check-floorplan-top check-floorplan-selftest
 
 # --------------------------------------------------------------------------
@@ -90,7 +90,11 @@ ci-early-top: synth-top
 # All steps, counted
 # --------------------------------------------------------------------------
 
-CI_STEPS = ci-bench-part ci-bench-top ci-part check-floorplan-part check-floorplan-selftest \
+# Both levels' function checks run side by side, four jobs each
+ci-bench:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench-part ci-bench-top
+
+CI_STEPS = ci-bench ci-part check-floorplan-part check-floorplan-selftest \
 	ci-early-part ci-early-top
 
 ci:
