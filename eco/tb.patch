@@ -413,7 +413,40 @@
    // Runs
    // --------------------------------------------------------------------------
  
-@@ -1982,6 +2052,43 @@
+@@ -1914,7 +1984,8 @@
+   // The fixed latency is taken from the first hit, which is alone mid-frame.
+   // Six distances for Y, each with no hit, one or two ticks before X:
+   // frames 1 to 18. Frames 19 and 20 have the link stalled across their
+-  // boundaries, where only order and loss are checked.
++  // boundaries, where only order and loss are checked. In frame 21 a hit of
++  // partition 0 shares its tick with a hit of each other partition in turn.
+   task automatic run_boundary();
+     longint lead_tick [$];
+     int     lead_channel [$];
+@@ -1949,6 +2020,22 @@
+     stall.first = 19 * FRAME_TICKS + 100;  stall.last = 19 * FRAME_TICKS + 200;  stalls.push_back(stall);
+     stall.first = 20 * FRAME_TICKS + 120;  stall.last = 20 * FRAME_TICKS + 160;  stalls.push_back(stall);
+     wait_frame(20, 22 * FRAME_TICKS);
++
++    // Equal ticks in two partitions
++    // Partition 0 is first in fine time or ties, so the other hit is due in
++    // the cycle after it. Partition 0's release time must reach the tick as
++    // its hit leaves, or the merge holds the other hit back.
++    for (int p = 1; p < PARTITIONS; p++) begin
++      longint x;
++      int     code;
++      x    = longint'(FRAME_TICKS) * 21 + 200 + 100 * p;
++      code = (p == 2) ? 3 : 90;
++      plan_pulse(2 * p, x, 3, 5, 3);
++      lead_tick.push_back(x);  lead_channel.push_back(2 * p);  timed.push_back(1'b1);
++      plan_pulse(18 * p, x, code, 5, code);
++      lead_tick.push_back(x);  lead_channel.push_back(18 * p);  timed.push_back(1'b1);
++    end
++    close_frames();
+     check_block_counters();
+ 
+     // Hits in order, each timed against the rule
+@@ -1982,6 +2069,43 @@
      $display("boundary: %0d hits, latency %0d cycles from the leading tick", hit_index, latency);
    endtask
  
@@ -457,7 +490,7 @@
    // Each run in a process of its own, to keep the compiled bench small
    bit test_done;
  
-@@ -2073,15 +2180,25 @@
+@@ -2073,15 +2197,25 @@
      end
    end
  
@@ -485,7 +518,7 @@
      #(limit_ns - 0.5);
      fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-@@ -2120,7 +2237,7 @@
+@@ -2120,7 +2254,7 @@
  
      if (!(test_name inside {"workload", "random_load", "link_stall", "sync", "core_reset", "apb_reset",
                              "registers", "cluster", "trailing",
