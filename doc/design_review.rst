@@ -485,3 +485,32 @@ covers it are listed below.
        with the cell; a port leaf stops the edit; both register records
        are compared. Tool versions are not stamped, as in the frozen flow
      - ``cones.py`` and ``netlist.tcl`` logs of the release run
+
+7 Surviving Mutant of the Release 1.2 Draw
+==========================================
+
+The patched RTL changes the sign-off command's draw of mutants. One
+mutant of the new draw that a test at the ports can reach survived the
+block's bench, and was answered by a new test, not by a change to the
+design or to the draw. The test was seen to fail with the mutant switched
+on (release 1.2 record, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - A partition's release time does not advance when its last hit of a
+       bucket is taken (block mutant 110, ``bucket_done`` inverted), so
+       the merge holds another partition's hit of the same tick back by
+       one cycle. No run had hits of two partitions on one tick.
+     - Minor
+     - None in the design: a phase that puts a hit of partition 0 on the
+       same tick as a hit of each other partition and times the second
+       against the pipeline rule of interface specification 4.7
+     - ``top:boundary``, its last phase
