@@ -222,10 +222,12 @@ eco-handoff: $(ECO_READY)
 eco-own-checks: $(ECO_READY) gds-part gds-top
 	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
-# The ECO levels' rows in runs/signoff.csv, renewed as for the frozen levels
+# The ECO levels' rows in runs/signoff.csv, renewed as for the frozen levels.
+# The block's power counts each partition at the power of the partition
+# ECO's sign-off report, which must be of the same layout.
 .PHONY: eco-record
 
-eco-record: eco-part eco-views-part eco-top
+eco-record: eco-signoff-part eco-top
 	$(SIGNOFF) run signoff/hb_part_eco.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_part) \
 		--out build/so/record_hb_part_eco
 	$(SIGNOFF) run signoff/hb_top_eco.toml --only $(RECORD_CHECKS) --record -j $(SIGNOFF_CORES_top) \

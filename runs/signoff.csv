@@ -52,7 +52,7 @@ hb_top_eco,exceptions,14
 hb_top_eco,hold_slack_ns,0.128772
 hb_top_eco,max_delays_ns,9.6
 hb_top_eco,period_ns,9.6
-hb_top_eco,power_mw,26.2344
+hb_top_eco,power_mw,77.9025
 hb_top_eco,setup_slack_ns,0.342339
 hb_top_eco,synth_cells,17420
 hb_top_eco,timed_endpoints,34962
