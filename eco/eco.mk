@@ -252,3 +252,14 @@ eco-new-runs-on-frozen: eco-src
 		test "$$(grep -c '^ *fail run/' $(ECO_ON_FROZEN)/$$level/run.log)" -eq 1 || exit 1; \
 		grep -q '^ *fail run/test=saturate: BENCH FAIL' $(ECO_ON_FROZEN)/$$level/run.log || exit 1; \
 	done
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+# Each ECO level's cells, the new ones in red
+doc/hb_part_eco.png: $(ECO_PART)/final.def eco/picture.py
+	python3 eco/picture.py --def $< $(ECO_PART_LEFS:%=--lef %) --added $(ECO_PART)/edit/added.txt --out $@
+
+doc/hb_top_eco.png: $(ECO_TOP)/final.def eco/picture.py
+	python3 eco/picture.py --def $< $(ECO_TOP_LEFS:%=--lef %) --added $(ECO_TOP)/edit/added.txt --out $@
