@@ -160,21 +160,23 @@ and the displaced fill in the release 1.2 run record.
 9 Make Targets
 ==============
 
-The ECO's targets are listed below. ``make signoff`` runs all of them.
+The ECO's targets are listed below. ``make signoff`` runs those that build,
+sign off and check the ECO levels.
 
-======================  ===================================================
-Target                  Result
-======================  ===================================================
-``eco-src``             Patched copy of the RTL and bench
-``eco-part``            Partition ECO, final DEF and GDS
-``eco-views-part``      The partition ECO's LEF and Liberty views
-``eco-top``             Block ECO, final DEF and GDS
-``eco-views-top``       The block ECO's LEF and Liberty views
-``eco-frozen-tables``   Comparison of the committed frozen tables
-``eco-frozen-update``   Copy of the built tables into ``signoff/``
-``eco-signoff-part``    Sign-off of the partition ECO
-``eco-signoff-top``     Sign-off of the block ECO, after the partition's
-``eco-handoff``         Hand-off files of the ECO levels
-``eco-own-checks``      The project's own checks on the ECO levels
-``eco-record``          The ECO levels' rows in ``runs/signoff.csv``
-======================  ===================================================
+==========================  ================================================
+Target                      Result
+==========================  ================================================
+``eco-src``                 Patched copy of the RTL and bench
+``eco-part``                Partition ECO, final DEF and GDS
+``eco-views-part``          The partition ECO's LEF and Liberty views
+``eco-top``                 Block ECO, final DEF and GDS
+``eco-views-top``           The block ECO's LEF and Liberty views
+``eco-frozen-tables``       Comparison of the committed frozen tables
+``eco-frozen-update``       Copy of the built tables into ``signoff/``
+``eco-signoff-part``        Sign-off of the partition ECO
+``eco-signoff-top``         Sign-off of the block ECO, after the partition's
+``eco-handoff``             Hand-off files of the ECO levels
+``eco-own-checks``          The project's own checks on the ECO levels
+``eco-record``              The ECO levels' rows in ``runs/signoff.csv``
+``eco-new-runs-on-frozen``  The patched bench against the frozen RTL
+==========================  ================================================

@@ -189,6 +189,43 @@ cells and macros.
      - not read
      - 0
      - 563,170 (cells)
+   * - ``hb_part`` ECO, first trial: cones copied, no repair
+       (release 1.2 record)
+     - 59e4a35
+     - ECO, GDS
+     - +0.306 (s)
+     - 0
+     - +0.110 (s)
+     - not read
+     - 0
+     - 471,443 (cells)
+   * - ``hb_top`` ECO, first trial: cones copied, no repair
+     - 59e4a35
+     - ECO, GDS
+     - -0.898 (s)
+     - -12.24
+     - passed (s)
+     - not read
+     - 0
+     - not read
+   * - ``hb_part`` ECO with repair, incremental routing, own fill
+     - 96f50c3
+     - ECO, GDS
+     - +0.306 (s)
+     - 0
+     - +0.110 (s)
+     - not read
+     - 0
+     - 471,443 (cells)
+   * - ``hb_top`` ECO with repair, incremental routing, own fill
+     - 96f50c3
+     - ECO, GDS
+     - +0.342 (s)
+     - 0
+     - +0.129 (s)
+     - not read
+     - 0
+     - 563,627 (cells)
 
 2 Sign-off Runs
 ===============
@@ -219,6 +256,19 @@ Run                                Commit      Verdict
 ``hb_top`` function checks         77e4229     FAIL: pending row only (mutants 27 of 30; row removed in b77bc7e)
 ``hb_part`` ``--release``          b77bc7e     SIGNOFF PASS, 30 checks passed (release 1.1.1 run)
 ``hb_top`` ``--release``           b77bc7e     SIGNOFF PASS, 31 checks passed (release 1.1.1 run)
+``hb_part_eco`` first trial         59e4a35     FAIL: bench, coverage, mutants, gatesim (no bench patch yet), frozen (fill listed), record
+``hb_top_eco`` first trial          59e4a35     FAIL: slack -0.898 ns at ``lost_count``, bench as above; ended unfinished, its layout rebuilt under it
+``hb_part_eco`` layout checks       96f50c3     9 layout checks passed, goals failed on the figures not run
+``hb_top_eco`` layout checks        96f50c3     FAIL: drc and lvs inside the partition, whose report was not of that GDS
+``hb_part_eco`` extra rule decks    6bc3402     DRC with 862 rules passed, 0 markers, 892 s
+``hb_part`` ``--release``          6bc3402     SIGNOFF PASS, 30 checks passed (first release 1.2 run)
+``hb_top`` ``--release``           6bc3402     SIGNOFF PASS, 31 checks passed (first release 1.2 run)
+``hb_part_eco`` ``--release``      6bc3402     SIGNOFF PASS, 31 checks passed (first release 1.2 run)
+``hb_top_eco`` ``--release``       6bc3402     FAIL: goals (cells added 177, bound 173) and record (power row) only
+``hb_part`` ``--release``          1b1403f     SIGNOFF PASS, 30 checks passed (release 1.2 run)
+``hb_top`` ``--release``           1b1403f     SIGNOFF PASS, 31 checks passed (release 1.2 run)
+``hb_part_eco`` ``--release``      1b1403f     SIGNOFF PASS, 31 checks passed (release 1.2 run)
+``hb_top_eco`` ``--release``       1b1403f     SIGNOFF PASS, 32 checks passed (release 1.2 run)
 =================================  ==========  ==================================================
 
 3 Records
@@ -226,7 +276,7 @@ Run                                Commit      Verdict
 
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
-``release_1_0_1.rst``, ``release_1_1.rst`` and ``release_1_1_1.rst`` for the
-release runs. Each
+``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst`` and
+``release_1_2.rst`` for the release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.

@@ -14,43 +14,114 @@ The routed block, L-shaped with the serializer's notch at the upper right:
 three partitions on the bottom row, the fourth above the band, the top's
 logic in the strip at the inner corner (`make doc/hb_top_layout.png`, layout
 of release 1.1, commit 5e6ca26, from a working checkout whose DEF equals the
-release runs' of releases 1.1 and 1.1.1).
+release runs' of releases 1.1 and 1.1.1). Release 1.2's ECO changed a few
+hundred cells of each level in place, which this picture's scale does not
+show.
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 1.1.1 (commit b77bc7e, section
-Release 1.1.1) unless the Run column names another; `runs/README.rst` keeps
-every run.
+figure comes from the release run of release 1.2 (commit 1b1403f, section
+Release 1.2) on the ECO levels unless the Run column names another;
+`runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
-| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size (section Release 1.1.1) | release run, `build/signoff/hb_top` |
-| Power, partition (`edge_rate` run) | at most 22.0 mW | 12.91 mW, equal to release 1.1 (26.74 mW in release 1.0.1) | release run, goals |
-| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 77.89 mW, of which 4 x 12.91 mW in the partitions, equal to release 1.1 (140.02 mW in release 1.0.1) | release run, goals |
+| Sign-off, partition | SIGNOFF PASS with the release bars | ECO: SIGNOFF PASS (31 checks); frozen release 1.1.1: SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part_eco`, `build/signoff/hb_part` |
+| Sign-off, block | SIGNOFF PASS with the release bars | ECO: SIGNOFF PASS (32 checks); frozen release 1.1.1: SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top_eco`, `build/signoff/hb_top` |
+| ECO against the frozen layout | no start cell moved or resized; ports, pins, outline and clock tree kept | partition 410 cells added, 292 removed; block 177 added, 111 removed; 0 resized, 0 moved at both | release run, frozen check |
+| Power, partition (`edge_rate` run) | at most 22.0 mW | 12.92 mW (12.91 mW in release 1.1.1, 26.74 mW in release 1.0.1) | release run, goals |
+| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 77.90 mW, of which 4 x 12.92 mW in the partitions (77.89 mW in release 1.1.1, 140.02 mW in release 1.0.1) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
 | Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.306 ns, block +0.342 ns | release run |
 | Hold, fast corner | slack >= 0 | partition +0.110 ns, block +0.129 ns | release run |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.343 ns, block +7.346 ns setup; hold as above | release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.341 ns, block +7.346 ns setup; hold as above | release run |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.307 ns, hold +0.121 ns, +0.151 ns across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
 | Loss with random arrivals at the same rate | counted | 0 ppm | block bench `random_load` |
 | Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.047%, block 0.077% (fed at the chip's TopMetal2 crossings) | release run |
-| Partition size | about 17,000 cells (est.); placed cells at most release 1.0's 24,926 | 17,373 synthesized, 24,707 placed | release run, `make cell-kinds` |
-| Top size | about 14,500 cells (est.); placed cells at most release 1.0's 32,485 | 17,465 synthesized, 30,459 placed | release run, `make cell-kinds` |
-| Utilization at the floorplan | partition sized at 52% | 51.1% (window 49% to 55%), 55.0% after placement | `make check-floorplan-part`, release run |
+| Partition size | about 17,000 cells (est.); placed cells at most release 1.0's 24,926 | 17,516 synthesized, 24,825 placed | release run |
+| Top size | about 14,500 cells (est.); placed cells at most release 1.0's 32,485 | 17,420 synthesized, 30,525 placed | release run |
+| Utilization at the floorplan | partition sized at 52% | 51.1% (window 49% to 55%), 55.0% after placement | `make check-floorplan-part`, release 1.1.1 run; the ECO's final DEF passes the same check |
 | Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
 | core_clk insertion delay at the block's registers | reported for integration | mean 2.748 ns slow, 1.197 ns fast; partitions' registers 2.449 to 2.853 ns slow | `make check-clocks`, release run |
 | Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.198 ns worst at slow, 0.073 ns at fast | `make check-clocks`, release run |
 | Scan chains | full scan, no chain mixes clocks | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk) | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
-| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.5%, 99.2% | release run |
-| Mutants caught, all and control | >= 86.7% (26 of 30), >= 70% | partition 100%, 90.0%; block 90.0%, 95.0% (83.3%, 80.0% in release 1.1) | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -0.3 to +5.9 ps setup and -6.5 to -0.8 ps hold at slow, none more than 10 ps off at any corner; partition Liberty -7.6 to +13.2 ps at the inputs and -2.2 to +1.6 ps at the outputs | `make handoff`, `make check-views`, release run |
+| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.8%, 99.2% | release run, patched RTL |
+| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 100%, 90.0%; block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run, patched RTL |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -0.3 to +5.9 ps setup and -6.5 to -0.8 ps hold at slow, none more than 10 ps off at any corner; partition Liberty -7.6 to +13.2 ps at the inputs and -2.2 to +1.6 ps at the outputs | `make eco-handoff`, `make check-views` on the ECO levels, release run |
 
-## Release 1.1.1
+## Release 1.2
+
+Release 1.2 is commit 1b1403f. Its loss and error counters stop at 0xFFFF
+(`COUNT_INTAKE_OVERFLOW`, `COUNT_QUEUE_FULL`, `COUNT_ORPHAN`,
+`COUNT_OVER_WIDTH`, `COUNT_LATE`, `COUNT_AHEAD` and `COUNT_BUCKET_FULL` in
+each partition, `COUNT_SYNC_ERROR`, `COUNT_OBUF_DROPPED` and `COUNT_LOST`
+at the block), and a counter that takes several events in one cycle adds
+them and stops there. The event counters keep wrapping, and the interface
+specification (sections 6.2 to 6.4) tells software to read them at least
+once a second. No register, port or frame field changed.
+
+The change was made as a functional ECO on release 1.1.1's routed
+databases of both levels, because those layouts have gone to the chip
+(`doc/eco.rst`). Release 1.1.1's RTL, bench, constraints, design files and
+layout scripts stay as they are, and make still rebuilds its layouts,
+whose DEFs the ECO checks against `eco/frozen.sha256` before it starts.
+Everything the ECO changes lives in `eco/`: the RTL patch, the bench
+patch, the changed registers, the scripts that copy the changed
+registers' fan-in cones from the patched RTL's netlist into the routed
+database (`eco/cones.py`, `eco/netlist.tcl`), repair and place the new
+cells on fill and swept sites without moving any frozen cell
+(`eco/place.tcl`), and reroute the touched nets (`eco/route.tcl`). The
+partition's ECO comes first; the block's ECO then holds the partition
+ECO's views and GDS. The ECO's sign-off configurations
+(`signoff/hb_part_eco.toml`, `signoff/hb_top_eco.toml`) keep the frozen
+configurations' settings, name the patched RTL and bench, and compare
+each layout with release 1.1.1's by a `[frozen]` table whose exceptions
+are the swept gates alone.
+
+From a fresh clone of that commit with an empty build folder, `make
+signoff` rebuilt release 1.1.1's levels (their DEFs equal its release
+run's), made both ECOs and ran the sign-off command on all four
+configurations with the release bars: SIGNOFF PASS hb_part (30 checks),
+hb_top (31), hb_part_eco (31) and hb_top_eco (32). The ECO's hand-off
+wrote 22 files with four SDC read-backs within 1 ps, and all 13 own
+checks passed on the ECO levels, in 100 min 4 s (`runs/release_1_2.rst`).
+The frozen check held ports, pins, pin order, outline, clock tree and
+placement at both levels: the partition gained 410 cells and lost 292,
+the block gained 177 and lost 111, and no start cell was resized or
+moved. Setup, hold, IR drop and the bench figures equal release 1.1.1's;
+power rose by 3 uW in the partition and 17 uW in the block. Each new run
+fails on the frozen RTL (`make eco-new-runs-on-frozen`). CI passed on the
+same commit, 6 of 6 steps in 17 min 33 s.
+
+![Partition ECO](doc/hb_part_eco.png)
+
+The partition after the ECO, its 410 new cells in red (`make
+doc/hb_part_eco.png`, from a working checkout whose DEF equals the release
+run's). They lie in the channel to the left of the calibration table's
+SRAM (lower right), near the counter registers that they feed.
+
+![Block ECO](doc/hb_top_eco.png)
+
+The block after the ECO, its 177 new cells in red (`make
+doc/hb_top_eco.png`, likewise), in the top's logic below the fourth
+partition, near the counter registers that they feed.
+
+| Command | Result |
+|---|---|
+| `make eco-src` | The patched copy of the RTL and bench in `build/eco/src` |
+| `make eco-part`, `make eco-views-part` | The partition ECO, its GDS, parasitics, LEF and Liberty views |
+| `make eco-top`, `make eco-views-top` | The block ECO with the partition ECO inside, and its views |
+| `make eco-signoff-top` | Sign-off of the partition ECO, then of the block ECO |
+| `make eco-frozen-tables` | The built frozen tables against the committed ones |
+| `make eco-handoff`, `make eco-own-checks` | Hand-off views and own checks of the ECO levels |
+| `make eco-new-runs-on-frozen` | The new bench runs against the frozen RTL, where they must fail |
+| `make eco-record` | The ECO levels' rows in `runs/signoff.csv` |
+
+## Release 1.1.1 (previous)
 
 Release 1.1.1 is commit b77bc7e. It keeps the RTL, constraints, layout
 scripts, sign-off settings and layouts of release 1.1 and adds tests for
@@ -78,7 +149,7 @@ The block's benches now catch 27 of 30 drawn mutants (bar 26) and 19 of
 test was seen to fail with its mutant switched on, by the mutant's own
 command line (record, section 4). `signoff/pending` is empty.
 
-## Release 1.1 (previous)
+## Release 1.1
 
 Release 1.1 is commit 5e6ca26. It puts the registers that load on an
 enable behind clock gates (`runs/power_01_breakdown.rst`,
@@ -103,6 +174,15 @@ no tags; each release is named by its commit.
 
 ## Left out or open
 
+- The kit's extra rule decks on the ECO levels. The release bars leave
+  them out at both levels. The partition ECO's DRC with every extra rule
+  (862 rules, `signoff run signoff/hb_part_eco.toml --only drc`, on a
+  layout whose DEF equals the release run's) found no marker in 892 s.
+  The block ECO's extra decks were not run; on the frozen block they ran
+  for hours and the latch-up deck never ended (below).
+- The wires that the ECO's detailed router moved to make way, clock wires
+  among them: the frozen check judges cells, places, pins and the clock
+  tree's cells and sinks, not wires. The release 1.2 record counts them.
 - The kit's extra rule decks at the block. The command's release bar
   leaves them out above 10,000 cells, at both levels. They are run on the
   same layouts outside sign-off: `make drc-extra-top` for the block and
@@ -140,7 +220,19 @@ with what made it and what read it back.
 
 ## Known weaknesses
 
-Mutants that no test at the ports reaches survive at release 1.1.1, each
+Release 1.2's new runs leave these gaps. `COUNT_LOST` is driven across
+0xFFFF by four partition losses in one cycle, never by the five-event
+cycle of four losses and a buffer drop. The partition's expected
+`COUNT_INTAKE_OVERFLOW` is taken from the edges presented less those
+granted, which `COUNT_ORPHAN` shows, so it is a consistency check of two
+registers rather than an independent model. Some checks of the existing
+runs (the partition's counter sums, the block's hits-plus-losses sum) use
+modulo arithmetic and would be wrong near 0xFFFF, which no existing run
+reaches. At the block, the partitions' saturating branch is reached only
+by the partition's bench. The ECO's detailed router moves wires of nets
+that the edit did not touch, clock wires among them.
+
+Mutants that no test at the ports reaches survive at releases 1.1.1 and 1.2, each
 listed with its reason in the release record: at the block a clock
 gate's test enable stuck at 0 (it acts only while `scan_en` is high; the
 scan flush's self-test shows a gate so tied), a calendar entry time
@@ -181,6 +273,7 @@ counts each partition at that run's power.
 | [doc/budgets.rst](doc/budgets.rst) | Partition size, port budgets, power grid and cells by kind, derived |
 | [doc/floorplan.rst](doc/floorplan.rst) | Top outline, partitions, channels, pins, grid and clock tree, derived |
 | [doc/integration.rst](doc/integration.rst) | Integration notes and the hand-off views |
+| [doc/eco.rst](doc/eco.rst) | The release 1.2 ECO: changed registers, cone copy, placement, routing, frozen check |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the test or run that covers each |
 | [runs/README.rst](runs/README.rst) | Runs table and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools, their versions and the step each runs |
@@ -200,7 +293,7 @@ disk.
 | `make gds-top views-top` | Block GDS with the partitions merged, and its views |
 | `make handoff` | Hand-off views of both levels in `build/handoff/`, SDCs read back |
 | `make record` | The main figures of both levels written to `runs/signoff.csv` |
-| `make signoff` | Both levels to GDS, sign-off with the release bars, hand-off and every own check |
+| `make signoff` | Both frozen levels to GDS and sign-off with the release bars, both ECO levels and their sign-off, the ECO's hand-off and every own check on it |
 | `make check-flat-timing check-clocks` | Flat timing and clock arrivals across the hierarchy |
 | `make check-views` | The block's Liberty and LEF read back against its sign-off, and the partition's Liberty against its extracted netlist |
 | `make cell-kinds` | Each level's placed cells counted by kind |
@@ -211,7 +304,8 @@ disk.
 | `make ci` | The CI steps (the test command of `.ci/run`) |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks at both levels, the partition's flow through global
+bench, coverage and mutant checks of both ECO configurations, on the
+patched RTL and bench, the partition's flow through global
 placement with its floorplan, constraint and equivalence checks, the
 floorplan check and its self-tests, and the early constraint checks of both
 levels.
