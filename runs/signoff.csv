@@ -13,20 +13,6 @@ hb_part,setup_slack_ns,0.305928
 hb_part,synth_cells,17373
 hb_part,timed_endpoints,27040
 hb_part,wire_length_um,1.44135e+06
-hb_part_eco,bench_edge_rate_per_kcycle,1000
-hb_part_eco,bench_edge_to_sort_cycles,8
-hb_part_eco,cell_area_um2,471443
-hb_part_eco,core_area_um2,1.42059e+06
-hb_part_eco,die_area_um2,1.45048e+06
-hb_part_eco,excepted_endpoints,0
-hb_part_eco,exceptions,4
-hb_part_eco,hold_slack_ns,0.110177
-hb_part_eco,period_ns,9.6
-hb_part_eco,power_mw,12.917
-hb_part_eco,setup_slack_ns,0.306291
-hb_part_eco,synth_cells,17516
-hb_part_eco,timed_endpoints,27040
-hb_part_eco,wire_length_um,1.4557e+06
 hb_top,bench_hit_rate_per_kcycle,984
 hb_top,bench_random_loss_ppm,0
 hb_top,cell_area_um2,563170
@@ -42,18 +28,3 @@ hb_top,setup_slack_ns,0.341787
 hb_top,synth_cells,17465
 hb_top,timed_endpoints,34962
 hb_top,wire_length_um,3.26217e+06
-hb_top_eco,bench_hit_rate_per_kcycle,984
-hb_top_eco,bench_random_loss_ppm,0
-hb_top_eco,cell_area_um2,563627
-hb_top_eco,core_area_um2,1.20771e+07
-hb_top_eco,die_area_um2,1.215e+07
-hb_top_eco,excepted_endpoints,402
-hb_top_eco,exceptions,14
-hb_top_eco,hold_slack_ns,0.128772
-hb_top_eco,max_delays_ns,9.6
-hb_top_eco,period_ns,9.6
-hb_top_eco,power_mw,77.9025
-hb_top_eco,setup_slack_ns,0.342339
-hb_top_eco,synth_cells,17420
-hb_top_eco,timed_endpoints,34962
-hb_top_eco,wire_length_um,3.26807e+06

@@ -31,8 +31,7 @@ TOP_CHECK_ENV = CHECK_LEVEL=hb_top CHECK_CONFIG=flow/hb_top/config.mk \
 	CHECK_LEFS="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
 	$(KIT_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHECK_PART_LEF)"
 
-# The placed DEF, the partition abstract and the log of each check; the
-# ECO's checks name its final DEFs against the frozen floorplans
+# The placed DEF, the partition abstract and the log of each check
 CHECK_DEF_part     ?= $(PART)/place.def
 CHECK_DEF_top      ?= $(TOP)/place.def
 CHECK_PART_LEF     ?= $(PART_VIEWS)/hb_part.lef
@@ -68,17 +67,14 @@ check-floorplan-selftest: $(CHECK_DEF_part) $(PART)/floorplan.def
 	grep -E '^FAIL.*utilization at the floorplan' $(CI_OUT)/selftest/outline.log
 
 # --------------------------------------------------------------------------
-# Sign-off command: lock, design, bench and mutants of the ECO; early
-# constraints
+# Sign-off command: lock, design, bench and mutants; early constraints
 # --------------------------------------------------------------------------
 
-# The lock holds release 1.1.1's RTL and bench unchanged, so the function
-# checks run on the ECO configurations, which read the patched copy.
-ci-bench-part: eco-src
-	$(SIGNOFF) run signoff/hb_part_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/part_bench
+ci-bench-part:
+	$(SIGNOFF) run signoff/hb_part.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/part_bench
 
-ci-bench-top: eco-src
-	$(SIGNOFF) run signoff/hb_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench
+ci-bench-top:
+	$(SIGNOFF) run signoff/hb_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_bench
 
 ci-early-part: $(PART)/place.def
 	$(SIGNOFF) run signoff/hb_part.toml --early $< -j 4 --out $(CI_OUT)/part_early

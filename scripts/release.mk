@@ -10,8 +10,8 @@ views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
 	$(TOP)/views/hb_top_typ.lib $(TOP)/views/hb_top_fast.lib
 
 # --------------------------------------------------------------------------
-# Full sign-off: both levels from the sources, their ECOs, then the
-# project's own checks
+# Full sign-off: both levels from the sources, then the project's own
+# checks
 # --------------------------------------------------------------------------
 
 # The partition must pass whole before the block, whose levels check reads
@@ -41,15 +41,10 @@ own-checks: gds-top
 		check-scan-part check-scan-top check-scan-selftest check-four-state check-four-state-selftest \
 		check-flat-timing check-clocks check-timing-selftest check-views check-views-selftest
 
-# Release 1.2: the frozen levels of release 1.1.1 are rebuilt and signed
-# off, then the ECO of each level on them. The hand-off and the own checks
-# are those of the ECO levels.
 signoff:
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory eco-signoff-top
-	$(MAKE) --no-print-directory eco-frozen-tables
-	$(MAKE) --no-print-directory eco-handoff
-	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory own-checks
 
 # --------------------------------------------------------------------------
 # Extra rule decks of the block, and their minimum-area markers measured on
