@@ -62,7 +62,6 @@ include scripts/power.mk
 include scripts/release.mk
 include scripts/handoff.mk
 include tools/views_top.mk
-include tools/eco.mk
 
 .PHONY: all kit synth-part floorplan-part place-part cts-part grt-part route-part gds-part \
 	views-part ci-part picture-part clean-part FORCE
