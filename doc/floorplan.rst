@@ -209,3 +209,206 @@ flip-flops alone and has room under the fanout limit. A leaf of clock gates
 is reached early and is not taken. The SRAMs are then clocked after the
 register mean, by 0.2 to 0.4 ns at slow in the layouts built so far.
 
+
+9 Spare Cells
+=============
+
+From release 2.0 both levels carry clusters of spare cells, so that a
+fix after tape-out can be made in the metal layers alone. The layout flow
+inserts and places them (``flow/common/spares.tcl``); the RTL holds none.
+This section is the plan for both levels: the partition and the top use
+the same cluster, at different spacings.
+
+9.1 Cluster contents
+--------------------
+
+A cluster is sized to serve one of the changes below, or two of them at
+once (say a counter bit and a status flag), each with its wiring to the
+nearest design nets.
+
+=================================  ======================================================
+Change                             Cells it takes
+=================================  ======================================================
+Counter bit with enable and        1 flip-flop, 1 XOR2 (toggle), 2 NAND2 and 1 inverter
+saturation term                    (carry and enable), 1 AOI21 or NOR2 (stop at the limit)
+Register-field decode (one new     1 flip-flop, 1 MUX2 (hold unless written), 1 NAND2 and
+field bit, written and read back)  1 inverter (address match and write strobe), 1 AOI21 or
+                                   OAI21 (into the read-back OR tree)
+Status flag, set by an event and   1 flip-flop, 1 OAI21 or AOI21 (set or hold), 1 inverter
+cleared by a write                 or NOR2 (clear)
+Inverted polarity                  1 inverter, or 1 XNOR2 where a bit selects it
+A long ECO wire                    1 strong buffer (9.3)
+A wire that breaks the antenna     1 antenna diode
+rule after the edit
+A constant                         1 tie-high or tie-low
+=================================  ======================================================
+
+The union of two such changes gives the cluster below. The flip-flop is
+the level's own register, ``sg13g2_sdfrbpq_1`` (asynchronous active-low
+reset, scan twin), which every register of both levels becomes after the
+floorplan. A register behind a clock gate is served through the MUX2,
+which holds the spare flip-flop's value unless its enable is set.
+
+=======================  =====  ===========================  ======
+Cell                     Count  Kind                         Inputs
+=======================  =====  ===========================  ======
+``sg13g2_sdfrbpq_1``     2      flip-flop with reset (dff)   4 each
+``sg13g2_mux2_1``        1      mux2                         3
+``sg13g2_antennanp``     1      antenna diode (diode)        1
+``sg13g2_xor2_1``        1      xor2                         2
+``sg13g2_xnor2_1``       1      xnor2                        2
+``sg13g2_buf_8``         1      buffer (buf)                 1
+``sg13g2_nand2_1``       2      nand2                        2 each
+``sg13g2_nor2_1``        2      nor2                         2 each
+``sg13g2_inv_1``         2      inverter (inv)               1 each
+``sg13g2_a21oi_1``       1      a21oi                        3
+``sg13g2_o21ai_1``       1      o21ai                        3
+``sg13g2_tiehi``         1      spare tie-high               0
+``sg13g2_tielo``         1      spare tie-low                0
+``sg13g2_tielo``         5      tie cells of the cluster     0
+=======================  =====  ===========================  ======
+
+The spare cells have 33 inputs besides the flip-flops' clocks. Each is
+tied to one of the cluster's five tie-low cells, at most 7 to a tie cell,
+since the kit's Liberty sets a fanout limit of 8. Outputs are left
+unconnected. A metal-only ECO frees an input by cutting the tie's wire at
+it, and a tie cell whose loads are all cut becomes a spare tie-low. A
+cluster is 22 cells of 312.1 um2, in two abutting rows: the flip-flops,
+the MUX2 and the diode on the lower row (39.84 um), the rest on the upper
+row (42.72 um). Cells take the orientation of their row.
+
+Names carry the cluster and the kind: ``spare_NN_KINDi`` for spare cells
+(``spare_07_nand2_1`` is the second NAND2 of cluster 7), ``spare_NN_tieT``
+for the tie cells of the cluster and ``spare_NN_lowT`` for their nets. The
+checks, the scan stitcher and the scan checks find spares by this name.
+
+9.2 Reach
+---------
+
+Every flip-flop of a level lies within a fixed Manhattan distance of a
+complete cluster, measured from the flip-flop's centre to the nearest point
+of the cluster's box: 150 um in the partition and 250 um at the top. A
+metal-only ECO then adds at most twice that distance of wire, to the
+cluster and back, plus the cluster's width.
+
+The added delay at the slow corner follows from the slow Liberty and the
+layout's wire values (2.07 ohm and 0.173 fF per um, taken 15% higher), for
+an input slew of 0.3 ns and one pin of load at the far end:
+
+=========================  ==============================  ==============================
+Spare gate driving         Partition: 2 x 150 = 300 um     Top: 2 x 250 = 500 um
+=========================  ==============================  ==============================
+``sg13g2_inv_1``           0.47 + 0.02 ns, slew 0.5 ns     0.64 + 0.06 ns
+``sg13g2_nand2_1``         0.63 + 0.02 ns, slew 0.61 ns    0.90 + 0.06 ns, slew 0.96 ns
+``sg13g2_xor2_1``          0.81 + 0.02 ns, slew 0.84 ns    1.17 + 0.06 ns, slew 1.34 ns
+``sg13g2_a21oi_1``         0.77 + 0.02 ns, slew 0.84 ns    1.13 + 0.06 ns, slew 1.34 ns
+``sg13g2_buf_8``           0.25 + 0.02 ns, slew 0.08 ns    0.27 + 0.06 ns, slew 0.11 ns
+=========================  ==============================  ==============================
+
+A change of two spare gates in series, the longest in 9.1, thus adds at
+most about 1.7 ns in the partition and 2.5 ns at the top, against a period
+of 9.6 ns. The paths that such changes touch (counters, configuration and
+status registers) start and end at registers inside one level, and an ECO
+is judged on the slack that the final layout's report gives them at the
+time. Every slew stays below the Liberty limit of 2.5 ns. A _1 gate
+driving 1,000 um would reach 2.6 ns of slew, so a wire longer than about
+600 um goes through the cluster's ``sg13g2_buf_8``.
+
+9.3 Sites
+---------
+
+Clusters stand on a diamond lattice, whose points are a pitch apart in x
+and y with every second point left out. Around each point, the points of
+the plane within the pitch (Manhattan) form a diamond, and these diamonds
+tile the plane, so a pitch equal to the reach covers every point once each
+lattice point has its cluster. Each lattice point takes the nearest free
+span of two abutting rows within half a pitch; spans under macros, their
+halos and every placement blockage (hard or partial) are not free. Where a
+point has no such span, because it falls on a macro, the stretches of row
+left out of reach are found exactly (for each row, the x ranges that some
+cluster reaches within the reach), and a cluster is added at the nearest
+free span to the first such stretch, until every row in which a register
+can stand is reached. Clusters that nothing needs are then dropped. Reach
+counts from each row's centre line, where every register's centre lies, so
+it holds for any placement.
+
+On the partition's floorplan the lattice gives 23 clusters, 13 more are
+added beside the macros and at the core's edges, and one is dropped: 35
+clusters, 770 cells, 10,923 um2, which is 2.3% of the 469,336 um2 of
+standard cells in the partition's layout without spares (the bounds are
+1% and 3%).
+
+9.4 Clock, reset and scan
+-------------------------
+
+Spare flip-flops hang on ``core_clk`` from the start of placement, so the
+tree builder balances them as sinks with the registers around them. An ECO
+that takes one then needs no clock wiring, which in metal alone would be a
+long wire on a clock net and a skew of its own. A tied-off clock would also
+leave registers unclocked, which sign-off's checks of clocks and of
+unconstrained paths count. The cost is the clock pins of 70 (partition)
+flip-flops, a few microwatts at 104 MHz, and their share of the tree. At the
+top, spare flip-flops are on ``core_clk`` only; an ECO in the ``pclk``
+domain would have to move a spare's clock pin onto a ``pclk`` leaf.
+
+Reset is tied low with the other inputs, so a spare flip-flop is held at 0
+from power-up, and four-state simulation sees no unknown at its output.
+An ECO that takes it cuts the tie and joins ``RESET_B`` to the level's
+synchronised reset net next to it.
+
+Spare flip-flops join no scan chain: ``SCE`` and ``SCD`` are tied low, the
+stitcher passes over ``spare_*`` instances, and the chains, their lengths
+and the scan-flush check stay those of the design. A spare flip-flop that
+an ECO takes is then outside scan, and its faults are untested, unless the
+ECO also splices it into the nearest chain (cut one link, route the
+neighbour's ``Q`` to its ``SCD``, its ``Q`` on to the next ``SCD``, and
+``SCE`` to the ``scan_en`` net). A spare on a chain would instead hold a
+``Q`` that drives the chain, which every ECO that takes it must re-stitch.
+
+9.5 How the spares survive the flow
+-----------------------------------
+
+===============================  =================================================================
+Stage                            What holds the spares
+===============================  =================================================================
+Start of placement               ``spares.tcl`` (hook before the first global placement) makes
+                                 the clusters: every cell FIXED, tie nets and every cell but the
+                                 flip-flops marked do-not-touch once wired
+Global placement                 FIXED cells are obstacles; the timing-driven pass's buffer
+                                 removal leaves do-not-touch cells
+Scan stitching                   the stitcher passes over ``spare_*`` flip-flops
+Repair after placement           do-not-touch cells and nets are neither sized nor buffered
+Detailed placement               FIXED cells do not move; others legalise around them
+Clock tree                       flip-flops are free sinks (a do-not-touch sink stops the tree
+                                 builder); the post-tree hook then marks them do-not-touch
+Repair after the tree and        every spare cell and tie net is do-not-touch
+global route, antenna repair
+Fill and lone-fill removal       filler goes only on empty sites; the removal touches fill only
+Final                            ``make check-spares`` reads the placed and the final database
+===============================  =================================================================
+
+9.6 How a metal-only ECO uses them
+----------------------------------
+
+The ECO starts from the level's final database. For each spare cell that
+it takes, it cuts the cell's inputs from the cluster's tie nets, connects
+them to the design nets, connects the output to its loads (cutting the old
+driver's wire there), and routes only the changed nets incrementally, the
+base layers and every other wire unchanged. The list of spares in the
+hand-off (instance, kind, location) is where it picks them, nearest first.
+Changed nets are checked against the reach in 9.2, with the cluster's
+buffer on any longer wire and its diode where the antenna check asks.
+
+9.7 Check
+---------
+
+``make check-spares`` reads the placed and the final database of each
+level and checks: every cluster holds every kind at its count; every spare
+cell is FIXED and every spare cell and tie net is do-not-touch (flip-flops
+from the final database on, since they are free until the tree is built);
+every input but a flip-flop's clock is on one of its own cluster's tie nets,
+each tie net has at most 7 loads, and every spare flip-flop's clock is on
+the ``core_clk`` tree; no spare output drives a net; the spares' area
+lies between 1% and 3% of the level's standard-cell area; and every
+flip-flop of the design lies within the reach of a complete cluster. It
+writes the list of spares (instance, kind, x, y in um) for the hand-off.
