@@ -514,3 +514,112 @@ on (release 1.2 record, section 5).
        same tick as a hit of each other partition and times the second
        against the pipeline rule of interface specification 4.7
      - ``top:boundary``, its last phase
+
+8 Review of the Spare-Cell Plan
+===============================
+
+The spare-cell plan (floorplan section 9) and its insertion script were
+read by a reviewer who had no part in them, before any layout with spares.
+The reviewer ran the insertion on the partition's floorplan database and
+on a stand-in top floorplan of its own, in scratch sessions, and ran no
+layout. One placement attempt had started earlier, when a make run
+rebuilt the partition after its settings gained the hook; it stopped at the
+hook's first line with an error (a variable that the flow's procedure did
+not share, R55) and placed nothing. Each finding, its fix and the run or
+check that covers it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R46
+     - No spare flip-flop's clock was connected. The clock pin's type is
+       CLOCK, and the insertion skipped every input that is not a signal
+       before it tested for the clock pin. The check's clock item skipped
+       the same pins, so it passed with no clock pin to judge.
+     - Major
+     - The clock pin is matched by name first in both the insertion and
+       the check; the check also counts clock pins against spare
+       flip-flops
+     - ``make check-spares``, seen to fail on the database of the first
+       insertion (70 unconnected clock pins); sign-off's ``structure`` and
+       ``clocks``
+   * - R47
+     - At the top, macros cut each row into pieces at one y, and the
+       insertion paired only neighbouring pieces in its list, so no
+       cluster could stand beside the partitions.
+     - Major
+     - Row pieces are grouped into levels by y, and clusters pair
+       abutting levels
+     - The top's insertion in its layout (cluster count in the record)
+   * - R48
+     - At the top, the strip beside ``u_part3`` is narrower than a cluster,
+       and reaching every row there stopped the flow.
+     - Major
+     - Clusters are placed after the first global placement and must
+       reach the placed registers, not every row; a register that no free
+       span can reach stops the flow with its location
+     - The top's insertion; ``make check-spares`` on the final top
+   * - R49
+     - Reaching every row of the top would take about 71 clusters, 3.9%
+       of its standard-cell area, above the 3% bound.
+     - Major
+     - Reach is measured to the placed registers, and the lattice pitch
+       counts the cluster's width (rhombus tiling, floorplan 9.3)
+     - The area item of ``make check-spares`` at both levels
+   * - R50
+     - The ECO method did not work as written: do-not-touch refuses the
+       connection changes, the router moves neighbouring wires, nothing
+       checked the base layers, and the release 1.2 placement script
+       clears every do-not-touch mark.
+     - Minor
+     - Floorplan 9.6 states each step and hazard
+     - The next metal-only ECO and its sign-off
+   * - R51
+     - The clock cost of the spare flip-flops was stated 20 to 50 times
+       too low.
+     - Minor
+     - Estimate from the Liberty's internal power (80 to 170 uW for a
+       partition's spare flip-flops)
+     - Sign-off's ``power`` of each level against the layout without
+       spares (release 2.0 record)
+   * - R52
+     - The delay bound assumed two spare gates in series with long wires
+       between them; the counter bit takes three, only the wires into and
+       out of the cluster are long, and the tapped design gate slows down.
+     - Minor
+     - Bound worked out again for three gates and the tapped driver
+       (floorplan 9.2)
+     - None beyond the calculation; an ECO is timed by its sign-off
+   * - R53
+     - Spare flip-flops are not do-not-touch through placement repair.
+     - Minor
+     - Stated in floorplan 9.5; they have nothing to repair, and the check
+       compares each spare's master with the cell list
+     - The contents item of ``make check-spares`` on the final database
+   * - R54
+     - Instance names in the plan differed from the script's, and a
+       pattern ``spare_*_tie*`` also matches the spare tie cells.
+     - Minor
+     - Plan names follow the script (``spare_NN_tie_T``,
+       ``spare_NN_low_T``); scripts match ``tie_*``
+     - ``make check-spares`` (tie items)
+   * - R55
+     - The insertion's procedures read its variables as globals, which
+       fails when the flow sources the script inside a procedure.
+     - Minor
+     - The procedures reach the variables through ``upvar``
+     - The first layout with spares; a scratch run inside a procedure
+       gave the same clusters as one at the top level
+   * - R56
+     - The plan gave four-state simulation as a reason to tie reset low,
+       but the four-state check simulates the RTL, which holds no spares.
+     - Minor
+     - Reason given as gate-level simulation of the final netlist, which
+       sign-off's ``gatesim`` runs
+     - ``gatesim`` of both levels

@@ -271,15 +271,17 @@ Cell                     Count  Kind                         Inputs
 The spare cells have 33 inputs besides the flip-flops' clocks. Each is
 tied to one of the cluster's five tie-low cells, at most 7 to a tie cell,
 since the kit's Liberty sets a fanout limit of 8. Outputs are left
-unconnected. A metal-only ECO frees an input by cutting the tie's wire at
+unconnected. The cell list is ``flow/common/spare_cells.tcl``, which the
+insertion and the check both read. A metal-only ECO frees an input by cutting the tie's wire at
 it, and a tie cell whose loads are all cut becomes a spare tie-low. A
 cluster is 22 cells of 312.1 um2, in two abutting rows: the flip-flops,
 the MUX2 and the diode on the lower row (39.84 um), the rest on the upper
 row (42.72 um). Cells take the orientation of their row.
 
-Names carry the cluster and the kind: ``spare_NN_KINDi`` for spare cells
-(``spare_07_nand2_1`` is the second NAND2 of cluster 7), ``spare_NN_tieT``
-for the tie cells of the cluster and ``spare_NN_lowT`` for their nets. The
+Names carry the cluster and the kind: ``spare_NN_KIND_I`` for spare cells
+(``spare_07_nand2_1`` is the second NAND2 of cluster 7), ``spare_NN_tie_T``
+for the tie cells of the cluster and ``spare_NN_low_T`` for their nets. The
+spare tie cells are ``spare_NN_tiehi_0`` and ``spare_NN_tielo_0``. The
 checks, the scan stitcher and the scan checks find spares by this name.
 
 9.2 Reach
@@ -293,66 +295,84 @@ cluster and back, plus the cluster's width.
 
 The added delay at the slow corner follows from the slow Liberty and the
 layout's wire values (2.07 ohm and 0.173 fF per um, taken 15% higher), for
-an input slew of 0.3 ns and one pin of load at the far end:
+an input slew of 0.3 ns and one pin of load at the far end. The gate delay
+and the wire's own delay are listed below for the wire back from the
+cluster, which is at most the reach plus the cluster's width (about 200 um
+in the partition and 300 um at the top).
 
 =========================  ==============================  ==============================
-Spare gate driving         Partition: 2 x 150 = 300 um     Top: 2 x 250 = 500 um
+Spare gate driving         Partition: 200 um               Top: 300 um
 =========================  ==============================  ==============================
-``sg13g2_inv_1``           0.47 + 0.02 ns, slew 0.5 ns     0.64 + 0.06 ns
-``sg13g2_nand2_1``         0.63 + 0.02 ns, slew 0.61 ns    0.90 + 0.06 ns, slew 0.96 ns
-``sg13g2_xor2_1``          0.81 + 0.02 ns, slew 0.84 ns    1.17 + 0.06 ns, slew 1.34 ns
-``sg13g2_a21oi_1``         0.77 + 0.02 ns, slew 0.84 ns    1.13 + 0.06 ns, slew 1.34 ns
-``sg13g2_buf_8``           0.25 + 0.02 ns, slew 0.08 ns    0.27 + 0.06 ns, slew 0.11 ns
+``sg13g2_inv_1``           0.38 + 0.01 ns                  0.47 + 0.02 ns
+``sg13g2_nand2_1``         0.50 + 0.01 ns, slew 0.45 ns    0.63 + 0.02 ns, slew 0.61 ns
+``sg13g2_xor2_1``          0.63 + 0.01 ns, slew 0.59 ns    0.81 + 0.02 ns, slew 0.84 ns
+``sg13g2_a21oi_1``         0.59 + 0.01 ns, slew 0.60 ns    0.77 + 0.02 ns, slew 0.84 ns
+``sg13g2_buf_8``           0.24 + 0.01 ns, slew 0.07 ns    0.25 + 0.02 ns, slew 0.08 ns
 =========================  ==============================  ==============================
 
-A change of two spare gates in series, the longest in 9.1, thus adds at
-most about 1.7 ns in the partition and 2.5 ns at the top, against a period
-of 9.6 ns. The paths that such changes touch (counters, configuration and
-status registers) start and end at registers inside one level, and an ECO
-is judged on the slack that the final layout's report gives them at the
-time. Every slew stays below the Liberty limit of 2.5 ns. A _1 gate
-driving 1,000 um would reach 2.6 ns of slew, so a wire longer than about
-600 um goes through the cluster's ``sg13g2_buf_8``.
+The longest change in 9.1, the counter bit, puts three spare gates in
+series (carry NAND2, saturation AOI21, toggle XOR2). Only the wire into the
+cluster and the wire back out are long; the gates between them are wired
+inside the cluster, within 45 um. The design gate whose net is tapped also
+drives the extra wire into the cluster, which adds about 0.3 ns (partition)
+or 0.5 ns (top) to its own delay for a ``sg13g2_nand2_1``. With 45 um
+between the gates inside the cluster, the change then adds about 1.5 ns
+in the partition and 1.8 ns at the top, against a period of 9.6 ns. The paths that such changes touch (counters,
+configuration and status registers) start and end at registers inside one
+level, and an ECO is judged on the slack that the final layout's report
+gives them at the time. Every slew stays below the Liberty limit of
+2.5 ns. A ``_1`` gate driving 1,000 um would reach 2.6 ns of slew, so a
+wire longer than about 600 um goes through the cluster's ``sg13g2_buf_8``.
 
 9.3 Sites
 ---------
 
-Clusters stand on a diamond lattice, whose points are a pitch apart in x
-and y with every second point left out. Around each point, the points of
-the plane within the pitch (Manhattan) form a diamond, and these diamonds
-tile the plane, so a pitch equal to the reach covers every point once each
-lattice point has its cluster. Each lattice point takes the nearest free
-span of two abutting rows within half a pitch; spans under macros, their
-halos and every placement blockage (hard or partial) are not free. Where a
-point has no such span, because it falls on a macro, the stretches of row
-left out of reach are found exactly (for each row, the x ranges that some
-cluster reaches within the reach), and a cluster is added at the nearest
-free span to the first such stretch, until every row in which a register
-can stand is reached. Clusters that nothing needs are then dropped. Reach
-counts from each row's centre line, where every register's centre lies, so
-it holds for any placement.
+Clusters are placed after the first full global placement, whose
+registers set where clusters are needed, and before the scan chains are
+stitched. A cluster's box (two rows by 42.72 um) reaches every point
+within the reach of any point of the box, a diamond stretched by half the
+box. Such a region holds the rhombus whose half-diagonals are the reach
+plus half the box width in x and the reach in y, and these rhombi tile the
+plane on a diamond lattice (a grid with every second point left out) of
+that pitch. The insertion takes 15 um off the reach for the registers'
+later moves (legalization, repair, the tree) and 5 um for snapping, so the
+lattice pitch is 151 x 130 um in the partition and 251 x 230 um at the
+top.
 
-On the partition's floorplan the lattice gives 23 clusters, 13 more are
-added beside the macros and at the core's edges, and one is dropped: 35
-clusters, 770 cells, 10,923 um2, which is 2.3% of the 469,336 um2 of
-standard cells in the partition's layout without spares (the bounds are
-1% and 3%).
+Each lattice point takes the nearest free span of two abutting row levels
+within half a pitch. A level is every row piece at one y, since macros cut
+the top's rows. Spans under macros, their halos and every placement
+blockage (hard or partial) are not free, nor are other clusters. Where
+registers are still out of reach (beside macros, at the core's edges),
+the free span nearest to one of them that reaches the most of them is
+added, until every register is within reach. Clusters that no register
+needs are then dropped.
+
+On a trial placement of the partition without spares, this gives 26
+clusters on the lattice and 13 added beside the macros and in the channels
+between them: 39 clusters, 858 cells and 12,171 um2, which is 2.7% of the
+partition's standard-cell area (the bounds are 1% and 3%). The figures of
+each layout are in its record.
 
 9.4 Clock, reset and scan
 -------------------------
 
-Spare flip-flops hang on ``core_clk`` from the start of placement, so the
-tree builder balances them as sinks with the registers around them. An ECO
-that takes one then needs no clock wiring, which in metal alone would be a
-long wire on a clock net and a skew of its own. A tied-off clock would also
+Spare flip-flops hang on ``core_clk`` from their insertion, so the tree
+builder balances them as sinks with the registers around them. An ECO that
+takes one then needs no clock wiring, which in metal alone would be a long
+wire on a clock net and a skew of its own. A tied-off clock would also
 leave registers unclocked, which sign-off's checks of clocks and of
-unconstrained paths count. The cost is the clock pins of 70 (partition)
-flip-flops, a few microwatts at 104 MHz, and their share of the tree. At the
-top, spare flip-flops are on ``core_clk`` only; an ECO in the ``pclk``
-domain would have to move a spare's clock pin onto a ``pclk`` leaf.
+unconstrained paths count. The cost is their clock pins: the slow
+Liberty's internal power of ``sg13g2_sdfrbpq_1`` held in reset gives 0.5
+to 2.1 uW each at 104 MHz, with about 0.35 uW for the pin, so about 80 to
+170 uW for a partition's 78 spare flip-flops before their share of the
+tree. Sign-off's power figure of each layout includes them. At the top,
+spare flip-flops are on ``core_clk`` only; an ECO in the ``pclk`` domain
+would have to move a spare's clock pin onto a ``pclk`` leaf.
 
 Reset is tied low with the other inputs, so a spare flip-flop is held at 0
-from power-up, and four-state simulation sees no unknown at its output.
+from power-up, and a gate-level simulation of the final netlist sees no
+unknown at its output.
 An ECO that takes it cuts the tie and joins ``RESET_B`` to the level's
 synchronised reset net next to it.
 
@@ -368,36 +388,45 @@ neighbour's ``Q`` to its ``SCD``, its ``Q`` on to the next ``SCD``, and
 9.5 How the spares survive the flow
 -----------------------------------
 
+The stages of the flow and what holds the spares through each are listed
+below.
+
 ===============================  =================================================================
 Stage                            What holds the spares
 ===============================  =================================================================
-Start of placement               ``spares.tcl`` (hook before the first global placement) makes
-                                 the clusters: every cell FIXED, tie nets and every cell but the
-                                 flip-flops marked do-not-touch once wired
-Global placement                 FIXED cells are obstacles; the timing-driven pass's buffer
-                                 removal leaves do-not-touch cells
+After global placement           ``spares.tcl`` makes the clusters: every cell FIXED, tie nets and
+                                 every cell but the flip-flops marked do-not-touch once wired
 Scan stitching                   the stitcher passes over ``spare_*`` flip-flops
-Repair after placement           do-not-touch cells and nets are neither sized nor buffered
+Repair after placement           do-not-touch cells and nets are neither sized nor buffered; the
+                                 flip-flops are free here but have nothing to repair (inputs
+                                 constant, output unconnected)
 Detailed placement               FIXED cells do not move; others legalise around them
 Clock tree                       flip-flops are free sinks (a do-not-touch sink stops the tree
                                  builder); the post-tree hook then marks them do-not-touch
 Repair after the tree and        every spare cell and tie net is do-not-touch
 global route, antenna repair
 Fill and lone-fill removal       filler goes only on empty sites; the removal touches fill only
-Final                            ``make check-spares`` reads the placed and the final database
+Final                            ``make check-spares`` reads the placed and the final database,
+                                 including each cell's master
 ===============================  =================================================================
 
 9.6 How a metal-only ECO uses them
 ----------------------------------
 
-The ECO starts from the level's final database. For each spare cell that
-it takes, it cuts the cell's inputs from the cluster's tie nets, connects
-them to the design nets, connects the output to its loads (cutting the old
-driver's wire there), and routes only the changed nets incrementally, the
-base layers and every other wire unchanged. The list of spares in the
-hand-off (instance, kind, location) is where it picks them, nearest first.
-Changed nets are checked against the reach in 9.2, with the cluster's
-buffer on any longer wire and its diode where the antenna check asks.
+The ECO starts from the level's final database and picks spares from the
+hand-off list (instance, kind, location), nearest first. The spares and
+tie nets that it takes must first lose their do-not-touch mark, which
+otherwise refuses every connection change. For each spare it cuts the
+inputs from the cluster's tie nets, connects them to the design nets,
+connects the output to its loads (cutting the old driver's wire there),
+and routes the changed nets incrementally. Changed nets are held to the
+reach in 9.2, with the cluster's buffer on any longer wire and its diode
+where the antenna check asks. The router also moves wires of nets next to
+the changed ones, clock wires among them (seen in release 1.2's ECO), so
+the ECO is judged by sign-off's frozen check with the base layers held,
+and every moved wire is timed again. ``eco/place.tcl`` of release 1.2
+clears every do-not-touch mark at its end, which a metal-only ECO must not
+do to the spares it leaves.
 
 9.7 Check
 ---------
@@ -408,7 +437,8 @@ cell is FIXED and every spare cell and tie net is do-not-touch (flip-flops
 from the final database on, since they are free until the tree is built);
 every input but a flip-flop's clock is on one of its own cluster's tie nets,
 each tie net has at most 7 loads, and every spare flip-flop's clock is on
-the ``core_clk`` tree; no spare output drives a net; the spares' area
-lies between 1% and 3% of the level's standard-cell area; and every
+a net that leads back through the tree's buffers to ``core_clk``; no spare
+output drives a net; the spares' area lies between 1% and 3% of the
+level's standard-cell area (every cell but fill, spares included); and every
 flip-flop of the design lies within the reach of a complete cluster. It
 writes the list of spares (instance, kind, x, y in um) for the hand-off.
