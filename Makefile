@@ -61,6 +61,7 @@ include scripts/size.mk
 include scripts/power.mk
 include scripts/release.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 include tools/views_top.mk
 
 .PHONY: all kit synth-part floorplan-part place-part cts-part grt-part route-part gds-part \
@@ -100,10 +101,13 @@ $(PART)/stamp/floorplan.sha: $(PART)/synth/hb_part.v FORCE
 		flow/hb_part/pins.tcl flow/hb_part/macros.tcl flow/hb_part/pdn.tcl
 
 $(PART)/stamp/place.sha: $(PART)/floorplan.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/floorplan.sha flow/common/scan_stitch.tcl
+	@flow/common/stamp.sh $@ $(PART)/stamp/floorplan.sha flow/common/post_global_place.tcl flow/common/spares.tcl \
+		flow/common/spare_cells.tcl \
+		flow/common/scan_stitch.tcl
 
 $(PART)/stamp/cts.sha: $(PART)/place.done FORCE
-	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ungated.tcl
+	@flow/common/stamp.sh $@ $(PART)/stamp/place.sha flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ungated.tcl \
+		flow/common/spares_hold.tcl
 
 $(PART)/stamp/grt.sha: $(PART)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(PART)/stamp/cts.sha flow/common/pre_grt.tcl
@@ -120,7 +124,7 @@ $(PART)/stamp/final.sha: $(PART)/route.done FORCE
 
 # The timing views and flat timing take the parasitics that sign-off
 # extracts, one SPEF a corner, from a run of that check alone.
-$(PART)/extraction.done: $(PART)/final.done
+$(PART)/extraction.done: $(PART)/final.def
 	$(SIGNOFF) run signoff/hb_part.toml --only parasitics -j 4 --out $(PART)/extraction \
 		> $(PART)/extraction.log 2>&1 || (tail -5 $(PART)/extraction.log; exit 1)
 	$(foreach corner,slow typ fast,test -s $(PART)/extraction/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&) true

@@ -48,6 +48,9 @@ set flops_by_clock [dict create]
 set followers [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+
+  # Spare flip-flops keep their scan pins tied and join no chain
+  if {[string match spare_* [$inst getName]]} continue
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
   if {[llength $clocks] != 1} {
     error "scan_stitch.tcl: [$inst getName] is clocked by [llength $clocks] clocks"

@@ -3,13 +3,14 @@
 # Spare-cell clusters on a fixed grid
 # ==========================================================================
 
-# Runs before the first global placement. Every cell is FIXED (FIRM in the
-# database). Tie nets and every cell but the flip-flops are marked
-# do-not-touch once wired; the flip-flops only after the tree is built
-# (spares_hold.tcl), since the tree builder cannot reconnect a
-# do-not-touch sink.
+# Runs after the first full global placement, whose registers set where
+# clusters are needed. Every cell is FIXED (FIRM in the database). Tie nets
+# and every cell but the flip-flops are marked do-not-touch once wired; the
+# flip-flops only after the tree is built (spares_hold.tcl), since the tree
+# builder cannot reconnect a do-not-touch sink.
 #
-# Settings: HB_SPARE_REACH (um) that every register must lie within, and
+# Settings: HB_SPARE_REACH (um) that every register must lie within,
+# HB_SPARE_MARGIN (um) kept from it for the registers' later moves, and
 # HB_SPARE_CLOCK, the clock port of the spare flip-flops.
 
 set block [ord::get_db_block]
@@ -24,7 +25,8 @@ proc spare_setting {name default} {
 }
 
 set reach      [expr {round([spare_setting HB_SPARE_REACH 150] * $dbu)}]
-set pitch      $reach
+set margin     [expr {round([spare_setting HB_SPARE_MARGIN 15] * $dbu)}]
+set pitch      [expr {$reach - $margin}]
 set clock_port [spare_setting HB_SPARE_CLOCK core_clk]
 source flow/common/spare_cells.tcl
 set tie_fanout $spare_tie_fanout
@@ -79,19 +81,14 @@ foreach row_members $rows_of_members {
 }
 
 # --------------------------------------------------------------------------
-# Rows and their free spans
+# Row levels and their free spans
 # --------------------------------------------------------------------------
 
-# Rectangles where no spare may stand, and where no register can stand
-set no_spare {}
-set no_register {}
+# Rectangles where no spare may stand
+set blocked {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  lappend no_spare $rect
-  if {![$blockage isSoft] && ([$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100)} {
-    lappend no_register $rect
-  }
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIXED FIRM COVER LOCKED}} continue
@@ -104,8 +101,7 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
     }
   }
-  lappend no_spare $rect
-  lappend no_register $rect
+  lappend blocked $rect
 }
 
 # Intervals of [x0 x1] minus the rectangles that overlap [y0 y1]
@@ -131,92 +127,120 @@ proc spare_free {x0 x1 y0 y1 rects} {
   return $free
 }
 
-set rows {}
+# A level is every row piece at one y, since macros cut the top's rows
+set x_origin [[$block getCoreArea] xMin]
+set site ""
+set by_level [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] \
-    [[$row getSite] getWidth] $row]
+  set width [[$row getSite] getWidth]
+  if {$site eq ""} {
+    set site $width
+    set x_origin [$box xMin]
+  }
+  if {$width != $site || ([$box xMin] - $x_origin) % $site != 0} {
+    error "spares.tcl: row [$row getName] is off the site grid"
+  }
+  dict lappend by_level [$box yMin] [list [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
 }
-set rows [lsort -integer -index 0 $rows]
-set row_count [llength $rows]
-set site [lindex $rows 0 5]
-set x_origin [lindex $rows 0 2]
+set levels {}
+foreach y0 [lsort -integer [dict keys $by_level]] {
+  set pieces [dict get $by_level $y0]
+  lassign [lindex $pieces 0] y1 - - orient
+  set free {}
+  foreach piece $pieces {
+    lassign $piece piece_y1 x0 x1 piece_orient
+    if {$piece_y1 != $y1 || $piece_orient ne $orient} {
+      error "spares.tcl: rows at y $y0 differ in height or orientation"
+    }
+    lappend free {*}[spare_free $x0 $x1 $y0 $y1 $blocked]
+  }
+  lappend levels [list $y0 $y1 $orient [lsort -integer -index 0 $free]]
+}
+set level_count [llength $levels]
 
-set spare_spans {}
-set register_spans {}
-foreach row $rows {
-  lassign $row y0 y1 x0 x1
-  lappend spare_spans [spare_free $x0 $x1 $y0 $y1 $no_spare]
-  lappend register_spans [spare_free $x0 $x1 $y0 $y1 $no_register]
+# --------------------------------------------------------------------------
+# Registers to reach
+# --------------------------------------------------------------------------
+
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set register_count [llength $registers]
+if {$register_count == 0} {
+  error "spares.tcl: no registers placed"
 }
 
 # --------------------------------------------------------------------------
 # Cluster sites
 # --------------------------------------------------------------------------
 
-# Each cluster: {row x} of its lower row and left edge. Its box spans two
-# rows and $span. The flow sources this file inside a procedure, so the
+# Each cluster: {level x} of its lower row and left edge. Its box spans two
+# levels and $span. The flow sources this file inside a procedure, so the
 # procedures below reach the script's variables through upvar.
 set clusters {}
 
 proc spare_box {cluster} {
-  foreach name {rows span} {
+  foreach name {levels span} {
     upvar 1 $name $name
   }
-  lassign $cluster r x
-  return [list $x [lindex $rows $r 0] [expr {$x + $span}] [lindex $rows [expr {$r + 1}] 1]]
+  lassign $cluster k x
+  return [list $x [lindex $levels $k 0] [expr {$x + $span}] [lindex $levels [expr {$k + 1}] 1]]
 }
 
-# The nearest free two-row span to a point, or {} if none within $limit
+# The nearest free two-level span to a point, or {} if none within $limit
 proc spare_site {tx ty limit} {
-  foreach name {rows row_count spare_spans clusters span site x_origin} {
+  foreach name {levels level_count clusters span site x_origin} {
     upvar 1 $name $name
   }
   set best {}
   set best_distance $limit
-  for {set r 0} {$r < $row_count - 1} {incr r} {
-    set ya [lindex $rows $r 0]
-    set yb [lindex $rows [expr {$r + 1}] 1]
-    if {[lindex $rows [expr {$r + 1}] 0] != [lindex $rows $r 1]} continue
-    set cy [expr {($ya + $yb) / 2}]
-    set dy [expr {abs($cy - $ty)}]
+  for {set k 0} {$k < $level_count - 1} {incr k} {
+    lassign [lindex $levels $k] ya yab - lower
+    lassign [lindex $levels [expr {$k + 1}]] yba yb - upper
+    if {$yba != $yab} continue
+    set dy [expr {abs(($ya + $yb) / 2 - $ty)}]
     if {$dy >= $best_distance} continue
-    foreach a [lindex $spare_spans $r] {
-      foreach b [lindex $spare_spans [expr {$r + 1}]] {
+    foreach a $lower {
+      foreach b $upper {
         set lo [expr {max([lindex $a 0], [lindex $b 0])}]
         set hi [expr {min([lindex $a 1], [lindex $b 1])}]
-        # Spans taken by clusters already placed on either row
+        if {$hi - $lo < $span} continue
+
+        # Less the spans of clusters already on either level
         set pieces [list [list $lo $hi]]
         foreach cluster $clusters {
-          lassign $cluster cr cx
-          if {$cr < $r - 1 || $cr > $r + 1} continue
+          lassign $cluster ck cx
+          if {$ck < $k - 1 || $ck > $k + 1} continue
           set next {}
           foreach piece $pieces {
             lassign $piece p0 p1
-            set c0 $cx
             set c1 [expr {$cx + $span}]
-            if {$c1 <= $p0 || $c0 >= $p1} {
+            if {$c1 <= $p0 || $cx >= $p1} {
               lappend next $piece
               continue
             }
-            if {$c0 > $p0} { lappend next [list $p0 $c0] }
+            if {$cx > $p0} { lappend next [list $p0 $cx] }
             if {$c1 < $p1} { lappend next [list $c1 $p1] }
           }
           set pieces $next
         }
         foreach piece $pieces {
           lassign $piece p0 p1
-          # Sites count from the row's origin
           set first [expr {$x_origin + (($p0 - $x_origin + $site - 1) / $site) * $site}]
           set last  [expr {$x_origin + (($p1 - $span - $x_origin) / $site) * $site}]
           if {$last < $first} continue
-          set want [expr {$tx - $span / 2}]
-          set x [expr {$x_origin + round(double($want - $x_origin) / $site) * $site}]
+          set x [expr {$x_origin + round(double($tx - $span / 2 - $x_origin) / $site) * $site}]
           set x [expr {min(max($x, $first), $last)}]
           set distance [expr {$dy + abs($x + $span / 2 - $tx)}]
           if {$distance < $best_distance} {
             set best_distance $distance
-            set best [list $r $x]
+            set best [list $k $x]
           }
         }
       }
@@ -225,67 +249,55 @@ proc spare_site {tx ty limit} {
   return $best
 }
 
-# Stretches of register rows out of reach of every cluster but $skip
-proc spare_uncovered {skip} {
-  foreach name {rows row_count register_spans clusters reach span} {
+# Registers that a cluster reaches within the pitch, by index
+proc spare_reached {cluster} {
+  foreach name {registers pitch levels span} {
     upvar 1 $name $name
   }
-  set boxes {}
-  for {set i 0} {$i < [llength $clusters]} {incr i} {
-    if {$i != $skip} {
-      lappend boxes [spare_box [lindex $clusters $i]]
+  lassign [spare_box $cluster] x0 y0 x1 y1
+  set reached {}
+  set index 0
+  foreach register $registers {
+    lassign $register x y
+    if {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1) <= $pitch} {
+      lappend reached $index
     }
+    incr index
   }
-  set missed {}
-  for {set r 0} {$r < $row_count} {incr r} {
-    set y [expr {([lindex $rows $r 0] + [lindex $rows $r 1]) / 2}]
-    set reached {}
-    foreach box $boxes {
-      lassign $box bx0 by0 bx1 by1
-      set dy [expr {$y < $by0 ? $by0 - $y : ($y > $by1 ? $y - $by1 : 0)}]
-      if {$dy > $reach} continue
-      set slack [expr {$reach - $dy}]
-      lappend reached [list [expr {$bx0 - $slack}] [expr {$bx1 + $slack}]]
-    }
-    set reached [lsort -integer -index 0 $reached]
-    foreach free [lindex $register_spans $r] {
-      lassign $free f0 f1
-      set at $f0
-      foreach interval $reached {
-        lassign $interval i0 i1
-        if {$i1 <= $at} continue
-        if {$i0 > $at} break
-        set at $i1
-      }
-      # A stretch that starts uncovered: its first point and length
-      if {$at < $f1} {
-        set end $f1
-        foreach interval $reached {
-          lassign $interval i0 i1
-          if {$i0 > $at && $i0 < $end} {
-            set end $i0
-          }
-        }
-        lappend missed [list $r $at $end $y]
-      }
-    }
-  }
-  return $missed
+  return $reached
 }
 
-# Diamond lattice: points a pitch apart in x and y, every second one left
-# out, so that the diamonds of Manhattan radius one pitch around them tile
-# the plane. Each point takes the nearest free span within half a pitch.
+set covers [lrepeat $register_count 0]
+set reach_lists {}
+proc spare_add {cluster} {
+  foreach name {clusters covers reach_lists registers pitch levels span} {
+    upvar 1 $name $name
+  }
+  set reached [spare_reached $cluster]
+  foreach index $reached {
+    lset covers $index [expr {[lindex $covers $index] + 1}]
+  }
+  lappend clusters $cluster
+  lappend reach_lists $reached
+}
+
+# Diamond lattice, every second point of a grid left out. A cluster's box
+# reaches a diamond stretched by half the box, which holds the rhombus of
+# half-diagonals pitch + span / 2 and pitch, and such rhombi tile the plane
+# on this lattice. Each point takes the nearest free span within half a
+# pitch; 5 um of the pitch is kept for that step.
 set core [$block getCoreArea]
-set half [expr {$pitch / 2}]
+set step_y [expr {$pitch - round(5 * $dbu)}]
+set step_x [expr {$step_y + $span / 2}]
+set half [expr {$step_y / 2}]
 set j 0
-for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $pitch} {
+for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $step_y} {
   set i 0
-  for {set x [expr {[$core xMin] + $half}]} {$x < [$core xMax]} {incr x $pitch} {
+  for {set x [expr {[$core xMin] + $step_x / 2}]} {$x < [$core xMax]} {incr x $step_x} {
     if {($i + $j) % 2 == 0} {
       set found [spare_site $x $y $half]
       if {$found ne ""} {
-        lappend clusters $found
+        spare_add $found
       }
     }
     incr i
@@ -294,33 +306,70 @@ for {set y [expr {[$core yMin] + $half}]} {$y < [$core yMax]} {incr y $pitch} {
 }
 set lattice [llength $clusters]
 
-# Clusters where register rows are still out of reach
-for {set round 0} {$round < 200} {incr round} {
-  set missed [spare_uncovered -1]
-  if {![llength $missed]} break
-  lassign [lindex $missed 0] r x0 x1 y
-  set found [spare_site [expr {min($x1, $x0 + $reach / 2)}] $y [expr {2 * $reach}]]
-  if {$found eq ""} {
-    error "spares.tcl: no span for a cluster near row $r, x [expr {$x0 / double($dbu)}]"
+# Registers still out of reach: of the free spans nearest to them (every
+# fourth taken as a candidate), the one that reaches most is added, until
+# none is left
+while 1 {
+  set missed {}
+  set index 0
+  foreach register $registers {
+    if {[lindex $covers $index] == 0} {
+      lappend missed $index
+    }
+    incr index
   }
-  lappend clusters $found
-}
-if {[llength [spare_uncovered -1]]} {
-  error "spares.tcl: register rows still out of reach after 200 added clusters"
+  if {![llength $missed]} break
+  set best {}
+  set best_count 0
+  set candidates [list [lindex $missed 0]]
+  for {set m 4} {$m < [llength $missed]} {incr m 4} {
+    lappend candidates [lindex $missed $m]
+  }
+  foreach index $candidates {
+    lassign [lindex $registers $index] x y
+    set found [spare_site $x $y $pitch]
+    if {$found eq ""} continue
+    set count 0
+    foreach reached [spare_reached $found] {
+      if {[lindex $covers $reached] == 0} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $found
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    lassign [lindex $registers [lindex $missed 0]] x y
+    error "spares.tcl: no span for a cluster within reach of the register at\
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  }
+  spare_add $best
 }
 set added [expr {[llength $clusters] - $lattice}]
 
-# Clusters that nothing needs, last placed first
+# Clusters that no register needs, last placed first
 set dropped 0
 for {set i [expr {[llength $clusters] - 1}]} {$i >= 0} {incr i -1} {
-  if {![llength [spare_uncovered $i]]} {
-    set clusters [lreplace $clusters $i $i]
-    incr dropped
+  set needed 0
+  foreach index [lindex $reach_lists $i] {
+    if {[lindex $covers $index] < 2} {
+      set needed 1
+      break
+    }
   }
+  if {$needed} continue
+  foreach index [lindex $reach_lists $i] {
+    lset covers $index [expr {[lindex $covers $index] - 1}]
+  }
+  set clusters [lreplace $clusters $i $i]
+  set reach_lists [lreplace $reach_lists $i $i]
+  incr dropped
 }
 
-# Lower rows first, then left to right, so that names follow the die
-set clusters [lsort -integer -index 1 [lsort -integer -index 0 $clusters]]
+# Lower levels first, then left to right, so that names follow the die
+set clusters [lsort -integer -index 1 $clusters]
 set clusters [lsort -integer -index 0 $clusters]
 
 # --------------------------------------------------------------------------
@@ -337,17 +386,18 @@ set index 0
 set area 0
 set cell_count 0
 foreach cluster $clusters {
-  lassign $cluster r x
+  lassign $cluster k x
   set prefix [format "spare_%02d_" $index]
   set made {}
-  for {set k 0} {$k < 2} {incr k} {
-    lassign [lindex $rows [expr {$r + $k}]] y0 y1 row_x0 row_x1 orient
+  for {set row 0} {$row < 2} {incr row} {
+    lassign [lindex $levels [expr {$k + $row}]] y0 y1 orient
     set at $x
-    foreach member [lindex $rows_of_members $k] {
+    foreach member [lindex $rows_of_members $row] {
       lassign $member name master
       set inst [odb::dbInst_create $block $master $prefix$name]
       $inst setOrient $orient
       $inst setLocation $at $y0
+
       # FIRM, which DEF writes as FIXED and no step moves
       $inst setPlacementStatus FIRM
       incr at [$master getWidth]
@@ -364,20 +414,24 @@ foreach cluster $clusters {
     [[dict get $made tie_$t] findITerm L_LO] connect $net
     lappend tie_nets $net
   }
+
+  # The clock pin's type is CLOCK, so it is matched by name first
   set loads 0
   dict for {name inst} $made {
     if {[string match tie_* $name]} continue
     foreach term [$inst getITerms] {
       set mterm [$term getMTerm]
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] ne "INPUT"} continue
       if {[$mterm getName] eq "CLK"} {
         $term connect $clock_net
         continue
       }
+      if {[$mterm getSigType] ne "SIGNAL"} continue
       $term connect [lindex $tie_nets [expr {$loads / $tie_fanout}]]
       incr loads
     }
   }
+
   # Held once wired: nets first, then every cell but the flip-flops
   foreach net $tie_nets {
     $net setDoNotTouch 1
@@ -391,7 +445,7 @@ foreach cluster $clusters {
 }
 global_connect
 
-set core_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin])}]
 puts [format "spares.tcl: %d clusters (%d on the lattice, %d added for reach, %d dropped),\
-  %d cells, %.0f um2, span %.2f um on two rows" [llength $clusters] $lattice $added $dropped \
-  $cell_count [expr {$area / $dbu / $dbu}] [expr {$span / double($dbu)}]]
+  %d cells, %.0f um2, span %.2f um on two rows, %d registers within %.0f um" [llength $clusters] \
+  $lattice $added $dropped $cell_count [expr {$area / $dbu / $dbu}] [expr {$span / double($dbu)}] \
+  $register_count [expr {$pitch / double($dbu)}]]

@@ -64,7 +64,13 @@ export MAX_ROUTING_LAYER   = Metal5
 # --------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+
+# Spare clusters, then scan chains, after global placement. Every register
+# lies within 150 um of a cluster (doc/floorplan.rst, section 9).
+export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export HB_SPARE_REACH        = 150
+export HB_SPARE_CLOCK        = core_clk
+
 # Four chains on scan bits 0 to 3; port buffers free, each scan_out
 # buffer at its chain's last flop
 export HB_SCAN_CHAINS        = 4

@@ -63,7 +63,13 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 0
-export POST_GLOBAL_PLACE_TCL  = flow/common/scan_stitch.tcl
+
+# Spare clusters, then scan chains, after global placement. Every register
+# lies within 250 um of a cluster (doc/floorplan.rst, section 9).
+export POST_GLOBAL_PLACE_TCL  = flow/common/post_global_place.tcl
+export HB_SPARE_REACH         = 250
+export HB_SPARE_CLOCK         = core_clk
+
 # The partitions' chains take scan bits 15 to 0. The scan port buffers are
 # kept from repair, and each scan_out buffer stands beside its port.
 export HB_SCAN_PORTS          = core_clk {16 17 18} pclk {19}

@@ -6,6 +6,8 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+source flow/common/spares_hold.tcl
+
 # --------------------------------------------------------------------------
 # Memory clock pins on register leaves
 # --------------------------------------------------------------------------

@@ -67,10 +67,14 @@ $(TOP)/stamp/floorplan.sha: $(TOP)/synth/hb_top.v FORCE
 		flow/common/scan_swap.tcl flow/hb_top/post_floorplan.tcl flow/hb_top/pdn.tcl flow/hb_top/pdn_partitions.tcl
 
 $(TOP)/stamp/place.sha: $(TOP)/floorplan.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/common/scan_stitch.tcl flow/hb_top/check_grid.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/floorplan.sha flow/common/post_global_place.tcl flow/common/spares.tcl \
+		flow/common/spare_cells.tcl \
+		flow/common/scan_stitch.tcl \
+		flow/hb_top/check_grid.tcl
 
 $(TOP)/stamp/cts.sha: $(TOP)/place.done FORCE
-	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl flow/common/ungated.tcl
+	@flow/common/stamp.sh $@ $(TOP)/stamp/place.sha flow/common/pre_cts.tcl flow/hb_top/cts.tcl flow/common/ungated.tcl \
+		flow/common/spares_hold.tcl
 
 $(TOP)/stamp/grt.sha: $(TOP)/cts.done FORCE
 	@flow/common/stamp.sh $@ $(TOP)/stamp/cts.sha flow/hb_top/post_grt.tcl
@@ -85,7 +89,7 @@ $(TOP)/stamp/final.sha: $(TOP)/route.done FORCE
 # Parasitics of the final layout, as sign-off extracts them
 # --------------------------------------------------------------------------
 
-$(TOP)/extraction.done: $(TOP)/final.done
+$(TOP)/extraction.done: $(TOP)/final.def
 	$(SIGNOFF) run signoff/hb_top.toml --only parasitics -j 4 --out $(TOP)/extraction \
 		> $(TOP)/extraction.log 2>&1 || (tail -5 $(TOP)/extraction.log; exit 1)
 	$(foreach corner,slow typ fast,test -s $(TOP)/extraction/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&) true
