@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # picture.py
-# Picture of an ECO level with its new cells marked
+# Picture of a level with chosen cells marked
 # ==========================================================================
-"""Draws a level's cells from its DEF, the ECO's new cells in red.
+"""Draws a level's cells from its DEF, the listed cells in red.
 
-    picture.py --def FINAL.def --lef CELLS.lef .. --added added.txt --out PICTURE.png
+    picture.py --def FINAL.def --lef CELLS.lef .. --added LIST --out PICTURE.png
+
+LIST holds an instance name at the start of each line, before a tab or a
+comma: an ECO's added cells, or the list of spare cells.
 """
 
 import argparse
@@ -38,7 +41,7 @@ def main():
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
-    added = {line.split("\t")[0] for line in open(args.added) if line.strip()}
+    added = {re.split(r"[\t,]", line.strip())[0] for line in open(args.added) if line.strip()}
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -93,7 +96,7 @@ def main():
     bbox = top.bbox()
     height = int(args.width * bbox.height() / bbox.width())
     view.save_image(args.out, args.width, height)
-    print(f"picture.py: {args.out}, {count} new cells marked")
+    print(f"picture.py: {args.out}, {count} cells marked")
 
 
 if __name__ == "__main__":

@@ -476,8 +476,13 @@ note "utilization after placement [format %.1f [utilization $block]]% of the are
 
 # Follows each chain from its scan_in port through SCD and Q to scan_out.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     lappend flops $inst
   } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" && ![[$inst getMaster] isBlock]} {
     fail "[$inst getName] is a flip-flop without scan"
@@ -568,6 +573,7 @@ if {$found != $expected} {
 if {$chained != [llength $flops]} {
   fail "[expr {[llength $flops] - $chained}] scan flip-flops on no chain"
 }
+note "$spare_flops spare flip-flops, on no chain by plan"
 
 puts "$failures failures"
 if {$failures > 0} {

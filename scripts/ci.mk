@@ -91,7 +91,7 @@ ci-bench:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-bench-part ci-bench-top
 
 CI_STEPS = ci-bench ci-part check-floorplan-part check-floorplan-selftest \
-	ci-early-part ci-early-top
+	check-spares-placed-part check-spares-selftest ci-early-part ci-early-top
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

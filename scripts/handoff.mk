@@ -67,7 +67,7 @@ HANDOFF_COPIES = $(foreach level,$(HANDOFF_LEVELS), \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level)_%.lib) \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/$(level)/$(level)_%.spef))
 HANDOFF_MADE = $(foreach level,$(HANDOFF_LEVELS), \
-	$(HANDOFF)/$(level)/$(level).v \
+	$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_spares.csv \
 	$(HANDOFF_MODES:%=$(HANDOFF)/$(level)/$(level)_%.sdc))
 HANDOFF_READBACKS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(level)_%.read.log))
 

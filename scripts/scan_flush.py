@@ -165,8 +165,11 @@ def split_statements(text):
 def trace_module(module, chains_of, port_width):
     """Follow each scan output back through Q to SCD until a scan input."""
     drivers = {}
+    module.spares = 0
     for cell, name, pins in module.instances:
-        if SCAN_FLOP.fullmatch(cell):
+        if SCAN_FLOP.fullmatch(cell) and is_spare(name):
+            module.spares += 1
+        elif SCAN_FLOP.fullmatch(cell):
             drivers[net_name(pins["Q"])] = ("flop", name, pins)
         elif BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell):
             output = pins.get("X", pins.get("Y"))
@@ -238,8 +241,14 @@ def trace_module(module, chains_of, port_width):
     return chains
 
 
+def is_spare(name):
+    """Spare flip-flops of the layout's clusters, off every chain by plan."""
+    return name.lstrip("\\").startswith("spare_")
+
+
 def count_flops(module):
-    return sum(1 for cell, _, _ in module.instances if SCAN_FLOP.fullmatch(cell))
+    return sum(1 for cell, name, _ in module.instances
+               if SCAN_FLOP.fullmatch(cell) and not is_spare(name))
 
 
 def command_trace(arguments):
@@ -279,6 +288,7 @@ def command_trace(arguments):
         problems += 1
     for module in [top] + [modules[name] for name in chains_of]:
         print(f"{module.name}: {module.unreached} flops without scan_en on SCE")
+        print(f"{module.name}: {module.spares} spare flops, on no chain")
         problems += module.unreached
     return 1 if problems else 0
 
