@@ -14,6 +14,12 @@ frozen RTL, bench, constraints and layout scripts stay as they are, and
 make still rebuilds release 1.1.1 beside the ECO. Everything that the ECO
 changes lives in ``eco/``.
 
+From release 2.0 the RTL holds the change, and the ECO's patches, sign-off
+configurations, frozen tables and make rules have left the tree; commit
+1b1403f holds them. The scripts of sections 3 to 5 stay in ``eco/`` for
+later ECOs. A metal-only ECO on release 2.0 takes its cells from the spare
+clusters instead (floorplan section 9.6).
+
 1 The Change
 ============
 

@@ -524,6 +524,13 @@ The views, what makes them and what reads them back are listed below.
        every ``source``. It reads the netlist, SDC and SPEFs, and must give
        the writing session's clocks, case values and every port's worst
        slack at every corner within 1 ps, with no timer warning.
+   * - Spare cells
+     - ``LEVEL_spares.csv``
+     - ``make check-spares`` on the hand-off's copy of the final database:
+       instance, cluster, kind, master and lower-left corner in um of every
+       spare cell and tie cell of the clusters (floorplan section 9).
+     - The check that writes it, which fails the hand-off unless every
+       cluster is whole and every register within reach.
    * - Checksums
      - ``SHA256SUMS``
      - Written last, over every file above, once the four SDC read-backs

@@ -224,6 +224,7 @@ set kinds {
   clock      "Clock tree cells"
   port       "Port buffers"
   diode      "Antenna diodes"
+  spare      "Spare cells"
   fill       "Fill cells"
   tap        "Tap and end cells"
   sram       "SRAM macros"
@@ -238,6 +239,8 @@ foreach {kind title} $kinds {
 
 set unknown 0
 set kept    [dict create]
+set spare_sequential 0
+set spare_diodes     0
 foreach inst [$block getInsts] {
   set name   [plain [$inst getName]]
   set master [$inst getMaster]
@@ -251,6 +254,13 @@ foreach inst [$block getInsts] {
 
   if {[$master isBlock]} {
     set kind [expr {$cell eq "hb_part" ? "partition" : "sram"}]
+  } elseif {[regexp {^spare_\d+_} $name]} {
+    set kind spare
+    if {[is_register $master]} {
+      incr spare_sequential
+    } elseif {$type eq "CORE_ANTENNACELL"} {
+      incr spare_diodes
+    }
   } elseif {$type eq "CORE_SPACER"} {
     set kind fill
   } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
@@ -329,16 +339,21 @@ set removed [expr {$synthesized_cells - $kept_cells}]
 # Counts the flow logs give
 # --------------------------------------------------------------------------
 
+# The cell report counts spare flip-flops and diodes with the design's
+proc less_spares {reported spares} {
+  return [expr {$reported < 0 ? $reported : $reported - $spares}]
+}
+
 # Each row: the kinds, the count in the logs, and whether the layout must
 # match it or may hold fewer because later steps remove some again
 set log_rows [list \
   [list scan  [logged {scan_swap\.tcl: (\d+) flip-flops now scan}]  equal   "scan swap"] \
-  [list scan  [reported {Sequential cell}]                           equal   "cell report"] \
+  [list scan  [less_spares [reported {Sequential cell}] $spare_sequential] equal "cell report"] \
   [list tie   [logged {RSZ-0042\] Inserted (\d+) tie}]               at_most "tie insertion"] \
   [list {hold_sram hold_part hold_scan hold_reg hold_port} \
               [logged {RSZ-0032\] Inserted (\d+) hold buffers}]      at_most "hold repair"] \
   [list clock [expr {[reported {Clock buffer}] + [reported {Clock inverter}]}] equal "cell report"] \
-  [list diode [reported {Antenna cell}]                              equal   "cell report"] \
+  [list diode [less_spares [reported {Antenna cell}] $spare_diodes]  equal   "cell report"] \
   [list fill  [reported {Fill cell}]                                 equal   "cell report"] \
   [list {sram partition} [reported Macro]                            equal   "cell report"] \
 ]
@@ -408,7 +423,7 @@ foreach {kind title} $kinds {
   set note [expr {[dict exists $log_notes $kind] ? [join [dict get $log_notes $kind] {, }] : ""}]
   lappend lines [format "%-*s  %8s  %11s  %s" $width $title [grouped [dict get $count $kind]] \
     [grouped [expr {round([dict get $area $kind])}]] $note]
-  if {$kind ni {fill tap sram partition}} {
+  if {$kind ni {fill tap sram partition spare}} {
     incr placed [dict get $count $kind]
     set placed_area [expr {$placed_area + [dict get $area $kind]}]
   }

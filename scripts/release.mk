@@ -40,7 +40,7 @@ own-checks: gds-top
 	scripts/ci_steps.sh check-floorplan-part check-floorplan-top check-floorplan-selftest \
 		check-scan-part check-scan-top check-scan-selftest check-four-state check-four-state-selftest \
 		check-flat-timing check-clocks check-timing-selftest check-views check-views-selftest \
-		check-spares-part check-spares-top check-spares-selftest
+		check-spares-part check-spares-top check-spares-selftest cell-kinds
 
 signoff:
 	$(MAKE) --no-print-directory signoff-top
