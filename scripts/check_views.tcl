@@ -23,7 +23,13 @@
 # A model loses what lies between a port and the first register, so the
 # other ports are compared and listed but not judged. For a heavy port net
 # the budget's driving cell sees the lumped pin capacitance, not the
-# routed RC net (up to 0.17 ns on the 0.5 pF edge_data nets at slow). At
+# routed RC net (up to 0.17 ns on the 0.5 pF edge_data nets at slow). The
+# same holds for the clock port of the input's clock: release 2.0's pclk
+# port net carries 0.1 pF, mostly wire, and the driving cell's delay on
+# the lumped pin came out 11.8 ps later at slow than on the routed net,
+# which moved every pclk input 12 to 17 ps from sign-off while the view
+# equalled the extracted netlist within 0.8 ps. An input is judged only
+# if its own port net and its clock's port net are both light. At
 # an output, sign-off credits back the clock path that the launching
 # register shares with the reference register, which a model can't hold.
 # The view then reads up to 0.21 ns less setup slack at slow and 92 ps at
@@ -232,6 +238,7 @@ if {$line ne ""} {
 # pins and cells (the crossings) have no object in the model.
 set excepted {}
 set dropped 0
+set port_clock {}
 foreach line $lines {
   regexp {^\s*(\S+)} $line -> command
   if {$command eq "current_design"} {
@@ -241,6 +248,13 @@ foreach line $lines {
     if {![regexp {^(set_\w+_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) (.*)$} $line \
         -> command delay clock side rest]} {
       fail "port delay not understood: $line"
+    }
+    if {$command eq "set_input_delay"} {
+      foreach {all names} [regexp -all -inline {get_ports \{([^\}]+)\}} $rest] {
+        foreach name $names {
+          dict set port_clock $name $clock
+        }
+      }
     }
     if {[regexp {^(.*)-reference_pin \[get_pins \{\S+\}\] (.*)$} $rest -> before after]} {
       if {![dict exists $reference $clock]} {
@@ -310,7 +324,14 @@ foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
   }
   set direction [get_property [get_ports $port] direction]
   set capacitance [get_property [lindex [get_lib_pins */hb_top/$port] 0] capacitance]
-  set class [expr {$direction eq "input" && $capacitance < $light_net ? "judged" : "listed"}]
+  set clock_capacitance 0.0
+  if {[dict exists $port_clock $port]} {
+    foreach source [get_property [get_clocks [dict get $port_clock $port]] sources] {
+      set clock_capacitance [expr {max($clock_capacitance,
+        [get_property [lindex [get_lib_pins */hb_top/[get_full_name $source]] 0] capacitance])}]
+    }
+  }
+  set class [expr {$direction eq "input" && $capacitance < $light_net && $clock_capacitance < $light_net ? "judged" : "listed"}]
   set from_or_to [expr {$direction eq "output" ? "-to" : "-from"}]
   foreach side {max min} {
     if {![dict exists $signoff [list $port $side]]} {
