@@ -351,8 +351,11 @@ needs are then dropped.
 On a trial placement of the partition without spares, this gives 26
 clusters on the lattice and 13 added beside the macros and in the channels
 between them: 39 clusters, 858 cells and 12,171 um2, which is 2.7% of the
-partition's standard-cell area (the bounds are 1% and 3%). The figures of
-each layout are in its record.
+partition's standard-cell area (the bounds are 1% and 3%). At the top, 49
+lattice points find a span, 5 clusters are added along the band and 31
+that no register needs are dropped: 23 clusters, 506 cells and 7,178 um2,
+1.3% of the top's standard-cell area. The figures of each layout are in
+its record.
 
 9.4 Clock, reset and scan
 -------------------------

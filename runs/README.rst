@@ -226,6 +226,43 @@ cells and macros.
      - not read
      - 0
      - 563,627 (cells)
+   * - ``hb_part`` 10, release 1.2's RTL laid out afresh, no spares
+       (release 2.0 record)
+     - e9066ee
+     - GDS
+     - +0.150 (s)
+     - 0
+     - +0.113 (s)
+     - not read
+     - 0
+     - 469,336 (cells)
+   * - ``hb_top`` 09, release 1.2's RTL laid out afresh, no spares
+     - e9066ee
+     - GDS
+     - +0.75
+     - 0
+     - not read
+     - not read
+     - 0
+     - 560,769 (cells)
+   * - ``hb_part`` 11, spare clusters after global placement (39)
+     - cc70e74
+     - GDS
+     - +0.305 (s)
+     - 0
+     - +0.103 (s)
+     - not read
+     - 0
+     - 483,182 (cells)
+   * - ``hb_top`` 10, spare clusters after global placement (23)
+     - cc70e74
+     - GDS
+     - +0.537 (s)
+     - 0
+     - +0.095 (s)
+     - not read
+     - 0
+     - 570,148 (cells)
 
 2 Sign-off Runs
 ===============
@@ -269,14 +306,18 @@ Run                                Commit      Verdict
 ``hb_top`` ``--release``           1b1403f     SIGNOFF PASS, 31 checks passed (release 1.2 run)
 ``hb_part_eco`` ``--release``      1b1403f     SIGNOFF PASS, 31 checks passed (release 1.2 run)
 ``hb_top_eco`` ``--release``       1b1403f     SIGNOFF PASS, 32 checks passed (release 1.2 run)
-=================================  ==========  ==================================================
+``hb_part`` power and slack alone  e9066ee     power 13.244 mW, setup +0.150 ns, hold +0.113 ns (no spares)
+``hb_part`` whole run              7775bbb     FAIL: record only (power and cell area, spares added)
+``hb_part`` ``make record``        7775bbb     14 figures recorded (figure checks alone)
+``hb_top`` ``make record``         7775bbb     15 figures recorded (figure checks alone)
+DEVROWS=================================  ==========  ==================================================
 
 3 Records
 =========
 
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
-``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst`` and
-``release_1_2.rst`` for the release runs. Each
+``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst``,
+``release_1_2.rst`` and ``release_2_0.rst`` for the release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.
