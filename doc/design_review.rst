@@ -546,9 +546,9 @@ check that covers it are listed below.
      - The clock pin is matched by name first in both the insertion and
        the check; the check also counts clock pins against spare
        flip-flops
-     - ``make check-spares``, seen to fail on the database of the first
-       insertion (70 unconnected clock pins); sign-off's ``structure`` and
-       ``clocks``
+     - ``make check-spares``, seen to fail on a database of the first
+       insertion (70 unconnected clock pins, 71 faults); sign-off's
+       ``structure`` and ``clocks`` of both levels in the release run
    * - R47
      - At the top, macros cut each row into pieces at one y, and the
        insertion paired only neighbouring pieces in its list, so no

@@ -172,26 +172,28 @@ Partition's own tree               Skew limit 0.15 ns, at most 8 sinks a leaf
 =================================  =============================================
 
 The clock arrivals were measured by ``make check-clocks`` in the release
-1.1 run, with sign-off's extracted parasitics of each level, and each
-pin's arrival taken midway between its early and late arrival. They are
-listed below in ns, as minimum, mean and maximum.
+2.0 run, with sign-off's extracted parasitics of each level, and each
+pin's arrival taken midway between its early and late arrival. The
+register counts include the spare flip-flops, which are sinks of the tree
+(46 at the top, 78 in each partition). They are listed below in ns, as
+minimum, mean and maximum.
 
 ======================================  ========  ======  =====================  =====================
 Sinks                                   Clock     Count   Slow                   Fast
 ======================================  ========  ======  =====================  =====================
-Top registers                           core_clk  5,084   2.596, 2.748, 2.956    1.141, 1.197, 1.269
-Top registers on port paths             core_clk  131     2.793, 2.846, 2.890    1.200, 1.218, 1.236
-Output-buffer SRAM clock pins           core_clk  4       3.072, 3.120, 3.168    1.306, 1.320, 1.335
-Partition clock pins                    core_clk  4       0.846, 0.897, 0.947    0.366, 0.398, 0.422
-Partition registers, timed flat         core_clk  17,388  2.449, 2.609, 2.853    1.082, 1.157, 1.291
-Partition registers, partition alone    core_clk  4,347   1.668, 1.769, 1.946    0.736, 0.779, 0.885
-Top registers                           pclk      125     0.661, 0.670, 0.675    0.289, 0.295, 0.299
+Top registers                           core_clk  5,130   2.097, 2.304, 2.571    0.928, 1.034, 1.186
+Top registers on port paths             core_clk  131     2.282, 2.321, 2.332    1.010, 1.063, 1.075
+Output-buffer SRAM clock pins           core_clk  4       2.607, 2.648, 2.689    1.206, 1.230, 1.254
+Partition clock pins                    core_clk  4       0.556, 0.637, 0.670    0.277, 0.315, 0.336
+Partition registers, timed flat         core_clk  17,700  1.978, 2.138, 2.297    0.883, 0.962, 1.073
+Partition registers, partition alone    core_clk  4,425   1.469, 1.550, 1.677    0.624, 0.663, 0.754
+Top registers                           pclk      125     0.508, 0.514, 0.521    0.214, 0.217, 0.221
 ======================================  ========  ======  =====================  =====================
 
-The top's registers span 0.360 ns at slow and 0.128 ns at fast, and three
+The top's registers span 0.475 ns at slow and 0.258 ns at fast, and three
 quarters of them lie behind clock gates. Timed flat, the four partitions'
-register means lie 0.072 to 0.198 ns from the top's register mean at slow
-and 0.012 to 0.073 ns at fast, against the 0.5 ns that the check allows.
+register means lie 0.134 to 0.245 ns from the top's register mean at slow
+and 0.051 to 0.112 ns at fast, against the 0.5 ns that the check allows.
 
 The port budgets are the specification's and count from the clock arrival
 at the block's registers. They are listed below.
@@ -607,3 +609,46 @@ resized. The changes for chip integration are listed below.
    * - Programming
      - Unchanged, but the loss and error counters stop at 0xFFFF (section 8).
 
+
+12 Changes in Release 2.0
+=========================
+
+Release 2.0 is laid out afresh from release 1.2's RTL on release 1.2's
+floorplans, and carries spare-cell clusters for metal-only ECOs after
+tape-out (floorplan section 9). The changes for chip integration are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ports, pins and outline of both levels
+     - Unchanged. Each LEF abstract equals release 1.2's pin by pin (name,
+       direction, use and port shapes; ``scripts/lef_pins.py``), only the
+       antenna figures differ.
+   * - Power grid and feed points
+     - Unchanged, so the feed-point tables of both levels stand.
+   * - Clock tree
+     - Built afresh on the same clock plan. The spare flip-flops are sinks
+       of ``core_clk`` at both levels. The insertion delays of section 4
+       are those of the release 2.0 run: the block's registers at a mean
+       of 2.304 ns slow and 1.034 ns fast.
+   * - Spare cells
+     - New: 39 clusters (858 cells) in each partition and 23 (506 cells)
+       in the top, listed with kind and location in ``LEVEL_spares.csv``
+       of the hand-off. Every spare input is tied low by its cluster's tie
+       cells and every spare output is open, so they do not take part in
+       the function, and equivalence and gate-level simulation of the
+       final netlists pass with them.
+   * - Views (LEF, Liberty at three corners), GDS, netlist, SPEF and
+       hand-off SDCs of both levels
+     - New, from the release 2.0 run, in ``build/handoff/``.
+   * - Power
+     - Partition 13.75 mW and block 81.35 mW in sign-off's workloads, up
+       from 12.92 and 77.90 mW; 0.50 mW of a partition's rise is measured
+       against the same RTL laid out without spares.
+   * - Programming
+     - Unchanged from release 1.2 (the loss and error counters stop at
+       0xFFFF, section 8).

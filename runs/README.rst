@@ -310,7 +310,14 @@ Run                                Commit      Verdict
 ``hb_part`` whole run              7775bbb     FAIL: record only (power and cell area, spares added)
 ``hb_part`` ``make record``        7775bbb     14 figures recorded (figure checks alone)
 ``hb_top`` ``make record``         7775bbb     15 figures recorded (figure checks alone)
-DEVROWS=================================  ==========  ==================================================
+``hb_part`` ``--release``          578d981     SIGNOFF PASS, 30 checks passed (first release 2.0 run)
+``hb_top`` ``--release``           578d981     SIGNOFF PASS, 31 checks passed (first release 2.0 run; view read-back failed after it)
+``hb_part`` extra rule decks       578d981     DRC with 862 rules passed, 0 markers, 795 s
+``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (third release 2.0 start)
+``hb_top`` ``--release``           b3eff04     killed out of memory beside ``make drc-extra-top`` (third start)
+``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (release 2.0 run)
+``hb_top`` ``--release``           b3eff04     TOPROW (release 2.0 run)
+=================================  ==========  ==================================================
 
 3 Records
 =========

@@ -10,19 +10,28 @@ Release 2.0 Run
 1 Run
 =====
 
-Release 2.0 is commit 578d981. Its RTL and bench are release 1.2's, which
+Release 2.0 is commit b3eff04. Its RTL and bench are release 1.2's, which
 hold the saturating loss and error counters, and both levels were laid
 out afresh from them on release 1.2's floorplans, with spare-cell clusters
 placed by the flow (floorplan section 9). The run was made from a fresh
 clone of that commit with ``build/`` linked to an empty folder. ``make
 signoff`` built both levels, ran the sign-off command at each with the
 release bars, wrote the hand-off views and lists of spares, and ran every
-own check. It started at 10:19:27 and took RELTIME.
+own check. It started at 12:05:15 and took RELTIME.
 
-A first start of the same run at 10:13:27 was stopped after 5 min 53 s,
-during the partition's sign-off, when a command meant to stop a working
-run elsewhere matched its sign-off process too. Its folder was emptied
-and the run started again; nothing of the first start was kept.
+Three earlier starts did not end in a release. Two were made on commit
+578d981, whose layout scripts are this release's. The first, at 10:13:27,
+was stopped after 5 min 53 s during the partition's sign-off, when a
+command meant to stop a working run elsewhere matched its sign-off
+process too; its folder was emptied. The second, at 10:19:27, ran to the
+end in 54 min 23 s and failed one own check, the block's view read-back
+(section 5), which commit 078c9d7 corrected. Its DEFs equal this run's:
+FIRSTDEFS. The third, on commit b3eff04 at 11:17:06, passed the
+partition's sign-off and was killed by the kernel out of memory during
+the block's, 31 min 11 s in, when a DRC run of the block's extra decks
+(``make drc-extra-top``) was started beside it on the working layout.
+That DRC run was stopped unfinished, and this run started from an empty
+folder.
 
 The steps and their results are listed below. The times are read from the
 files that each step wrote.
@@ -44,9 +53,10 @@ The verdicts as the command printed them:
    TOPLINE
 
 ``signoff/pending`` is empty. CI (``.ci/run``, which calls ``make ci``) was
-run on commit 578d981 in a fresh clone with an empty ``HOME``, beside this
-run: 8 steps passed and none failed, in 16 min 39 s, of which the
-function checks of both levels took 851 s.
+run on commit b3eff04 in a fresh clone with an empty ``HOME``, beside this
+run: 8 steps passed and none failed, in 15 min 59 s, of which the
+function checks of both levels took 839 s. On commit 578d981 it had
+passed the same 8 steps in 16 min 39 s.
 
 2 Spare Cells
 =============
@@ -114,7 +124,8 @@ every port shape; the antenna figures follow the routing inside):
 
    $ python3 scripts/lef_pins.py RELEASE_1_2/hb_part.lef build/handoff/hb_part/hb_part.lef
    lef_pins.py: 488 and 488 pins, 582 shapes in the first, 0 differences
-   TOPPINSLINE
+   $ python3 scripts/lef_pins.py RELEASE_1_2/hb_top.lef build/handoff/hb_top/hb_top.lef
+   lef_pins.py: 1544 and 1544 pins, 1943 shapes in the first, 0 differences
 
 The comparison was seen to fail on a copy of release 1.2's partition
 abstract with its rectangles moved by 1 um (72 differences).
@@ -132,7 +143,7 @@ Figure                          hb_part 1.2  no spares   hb_part 2.0  hb_top 1.2
 Setup slack, slow corner (ns)   +0.306       +0.150      +0.305       +0.342      +0.75 (f)   +0.537
 Hold slack, fast corner (ns)    +0.110       +0.113      +0.103       +0.129      not run     +0.095
 Power (mW)                      12.917       13.244      13.748       77.903      not run     81.354
-Static IR drop, worst rail (%)  0.0473       not run     0.0826       0.0772      not run     TOPIRPCT
+Static IR drop, worst rail (%)  0.0473       not run     0.0826       0.0772      not run     0.0851
 Synthesized cells               17,516       17,516      17,516       17,420      17,439      17,439
 Placed cells, spares out        24,825       --          24,584       30,525      --          30,810
 Standard-cell area (um2)        471,443      469,336     483,182      563,627     560,769     570,148
@@ -151,7 +162,49 @@ timing path.
 5 Own Checks
 ============
 
-OWNCHECKTEXT
+``make signoff`` ends with the project's own checks (``make own-checks``)
+on the layouts and hand-off of this run. Their results are listed below.
+
+==============================  ==========================================================================
+Check                           Result
+==============================  ==========================================================================
+Floorplan, partition            utilization 51.2% at the floorplan (49% to 55%), 57.2% after placement;
+                                4 chains hold 4,347 of 4,347 scan flip-flops; 78 spare flip-flops on none
+Floorplan, block                utilization 15.6% (14.5% to 18%); channels at most 55.7 um; 4 chains hold
+                                5,209 of 5,209 scan flip-flops
+Floorplan self-tests            a turned macro and a wide outline both fail
+Scan flush                      partition 4 chains, block 20 chains (16 x 1,086 or 1,087, 3 x 1,694 or
+                                1,695, 125 on pclk), 0 mismatches; 78 and 46 spare flip-flops on no chain
+Scan self-tests                 a cut chain at each level and a clock gate's tied test enable all fail
+Four-state                      no unknown output after reset at either level; self-tests fail
+Flat timing                     func setup +0.305 ns, hold +0.095 ns (+0.155 ns across the partition
+                                boundary); shift setup +7.389 ns
+Clock arrivals                  block core_clk registers mean 2.304 ns slow, 1.034 ns fast; partitions'
+                                registers within 0.245 ns (slow) and 0.112 ns (fast) of the top's mean
+Timing self-test                flat timing at 8.5 ns fails (setup -0.795 ns)
+View read-back                  VIEWSRESULT
+Spare cells                     both levels as in section 2; self-test fails as shown there
+Cells by kind                   partition 24,584 placed (bound 24,926) and 858 spare; block 30,810
+                                (bound 32,485) and 506 spare
+==============================  ==========================================================================
+
+The first release run of this release (commit 578d981, started at
+10:19:27, 54 min 23 s) passed both sign-offs, the hand-off and 16 of 17
+own checks, and failed the block's view read-back: the three ``pclk``
+inputs judged lay 12 to 17 ps from sign-off against a bound of 10 ps
+(``scan_in[19]`` setup +15.0 ps and hold -16.7 ps, ``apb_paddr[14]``
+setup +13.8 ps at slow). The view equalled the extracted netlist at both
+inputs within 0.8 ps under plain constraints (``check_views_netlist.tcl``
+run on the block by hand). The cause was the clock port: the ``pclk``
+port net of the new layout carries 0.1 pF, mostly wire, and the budget's
+driving cell, which the view sees on the lumped pin, came out 11.8 ps
+later at slow (0.1196 against 0.1078 ns at the early derate) than on the
+routed net. The check already left out inputs whose own port net is
+heavy; from commit 078c9d7 it also leaves out inputs whose clock's port
+net is heavy, and lists them. On that run's hand-off the corrected check
+passed at every corner (light inputs within -4.2 to +3.6 ps), and its
+self-tests still failed on a view of the wrong corner and on the
+partition's view written with the wrong libraries. This run is the second.
 
 6 Mutants and Coverage
 ======================
@@ -161,20 +214,36 @@ The results on the locked bench, from this run, are listed below.
 ==========================  =================  =================
 Figure                      hb_part            hb_top
 ==========================  =================  =================
-Lines covered               100% (381 of 381)  TOPLINES
-Branches covered            100% (163 of 163)  TOPBRANCHES
-Mutants caught, all         30 of 30           TOPMUTALL
-Mutants caught, control     18 of 20           TOPMUTCTL
+Lines covered               100% (381 of 381)  99.8% (834 of 836)
+Branches covered            100% (163 of 163)  99.2% (366 of 369)
+Mutants caught, all         30 of 30           27 of 30
+Mutants caught, control     18 of 20           19 of 20
 ==========================  =================  =================
 
-SURVIVORS
+The survivors are release 1.2's, each with its listed reason (README,
+known weaknesses): at the partition mutant 91 (a slot choice stuck on,
+which changes ``sort_data`` only while ``sort_valid`` is low) and 103 (a
+pipeline valid flag without reset); at the block mutants 3 (a clock gate's
+test enable stuck at 0, which acts only while ``scan_en`` is high), 4 (a
+calendar entry time without reset), 11 (the output buffer's second word
+without reset) and 93 (a port gate that opens every cycle). No new mutant
+survived, so the locked bench needed no new test. One block mutant (24)
+was set aside by the command's rule, without proof, and redrawn.
 
 7 Not Checked or Open
 =====================
 
 - No metal-only ECO was tried on the spares; that is the next job
   (floorplan section 9.6, design review R50).
-- DRCEXTRATEXT
+- The kit's extra rule decks, which the release bars leave out at both
+  levels. On the partition's layout of this release (a DEF equal to this
+  run's) ``make drc-extra-part`` ran all 862 rules and found no marker,
+  in 795 s. The block's extra decks were not run to their end on this
+  release: ``make drc-extra-top`` was started twice on the working layout
+  and stopped unfinished both times, once to free the cores for the
+  release run and once after it had taken the memory of the release
+  run's sign-off (section 1). On earlier layouts its latch-up deck never
+  ended (README).
 - The density rules, since no metal fill is drawn.
 - The stimulus gaps of release 1.2's new runs stay, since the bench is
   locked: ``COUNT_LOST`` never takes five events in one cycle, the

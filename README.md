@@ -17,45 +17,45 @@ doc/hb_top_layout.png`, from a working checkout whose DEF equals the
 release run's).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 2.0 (commit RELCOMMIT,
+figure comes from the release run of release 2.0 (commit b3eff04,
 section Release 2.0) unless the Run column names another;
 `runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (PARTCHECKS checks) | release run, `build/signoff/hb_part` |
-| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (TOPCHECKS checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
+| Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
+| Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
 | Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 39 clusters, 858 cells, 12,171 um2 (2.52%); farthest register 129.4 um | `make check-spares-part`, release run |
 | Spare cells, block | 1% to 3%; every register within 250 um | 23 clusters, 506 cells, 7,178 um2 (1.26%); farthest register 232.6 um | `make check-spares-top`, release run |
-| LEF pins against release 1.2 | equal | partition 488 pins, block TOPPINS pins, no difference | `scripts/lef_pins.py`, release run |
+| LEF pins against release 1.2 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run |
 | Power, partition (`edge_rate` run) | at most 22.0 mW | 13.75 mW (13.24 mW for the same RTL laid out without spares; 12.92 mW in release 1.2) | release run, goals |
 | Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 81.35 mW, of which 4 x 13.75 mW in the partitions (77.90 mW in release 1.2) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
 | Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.305 ns, block +0.537 ns | release run |
 | Hold, fast corner | slack >= 0 | partition +0.103 ns, block +0.095 ns | release run |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | SHIFTSLACK | release run |
-| Flat timing across the hierarchy | slack >= 0 | FLATTIMING | `make check-flat-timing`, release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.386 ns, block +7.389 ns setup; hold as above | release run |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.305 ns, hold +0.095 ns, +0.155 ns across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
 | Loss with random arrivals at the same rate | counted | 0 ppm | block bench `random_load` |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.083%, block TOPIR (fed at the chip's TopMetal2 crossings) | release run |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.083%, block 0.085% (fed at the chip's TopMetal2 crossings) | release run |
 | Partition size | about 17,000 cells (est.); placed cells, spares out, at most release 1.0's 24,926 | 17,516 synthesized, 24,584 placed and 858 spare | `make cell-kinds`, release run |
 | Top size | about 14,500 cells (est.); placed cells, spares out, at most release 1.0's 32,485 | 17,439 synthesized, 30,810 placed and 506 spare | `make cell-kinds`, release run |
 | Utilization at the floorplan | partition sized at 52% | 51.2% (window 49% to 55%), 57.2% after placement with spares | `make check-floorplan-part`, release run |
 | Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
-| core_clk insertion delay at the block's registers | reported for integration | CLOCKS | `make check-clocks`, release run |
-| Partition registers across the hierarchy | within 0.5 ns of the top's mean | CLOCKSPAN | `make check-clocks`, release run |
-| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | SCAN | `make check-scan-top`, release run |
+| core_clk insertion delay at the block's registers | reported for integration | mean 2.304 ns slow, 1.034 ns fast; partitions' registers 1.978 to 2.297 ns slow | `make check-clocks`, release run |
+| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.245 ns worst at slow, 0.112 ns at fast | `make check-clocks`, release run |
+| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk); 124 spare flip-flops on none | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
-| Coverage, lines and branches | >= 90% | partition 100%, 100%; block TOPCOV | release run |
-| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 100%, 90.0% (30 of 30 and 18 of 20); block TOPMUT | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | VIEWS | `make handoff`, `make check-views`, release run |
+| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.8%, 99.2% | release run |
+| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 100%, 90.0% (30 of 30 and 18 of 20); block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -4.2 to +3.6 ps of sign-off at light inputs; partition Liberty -6.7 to +11.3 ps at the inputs and -2.0 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
 
 ## Release 2.0
 
-Release 2.0 is commit RELCOMMIT, the base for the next full-mask tape-out.
+Release 2.0 is commit b3eff04, the base for the next full-mask tape-out.
 Its RTL and bench are release 1.2's: the loss and error counters stop at
 0xFFFF (interface specification, sections 6.2 to 6.4), and each level's
 bench has the `saturate` run. Both levels were laid out afresh from that
@@ -73,8 +73,9 @@ The flow places the clusters after the first global placement, on a
 lattice whose pitch follows from the reach that each level asks (150 um in
 the partition, 250 um at the top), adds clusters where registers beside
 the macros are still out of reach, and drops those that no register
-needs. Every spare cell is FIXED and do-not-touch, so repair, buffering,
-fill and the sweep of unloaded cells leave it. Spare flip-flops sit on the
+needs. Every spare cell is FIXED and do-not-touch (the flip-flops from the
+clock tree on), so repair, buffering, fill and the sweep of unloaded cells
+leave it. Spare flip-flops sit on the
 `core_clk` tree as balanced sinks and join no scan chain. `make
 check-spares` reads each level's placed and final database against the
 plan and writes the list of spares (instance, kind, location) that the
@@ -82,14 +83,14 @@ hand-off carries; it was seen to fail with a needed cluster removed and
 with a spare output wired to a design net. A reviewer who had no part in
 the plan read it and the insertion script before the first layout with
 spares and found four major and seven minor faults (design review section
-8, R46 to R56), each fixed before that layout.
+8, R46 to R56), each answered before that layout.
 
 From a fresh clone of that commit with an empty build folder, `make
 signoff` built both levels, ran the sign-off command at each with the
 release bars, wrote the hand-off and ran every own check: RELSUMMARY
-(`runs/release_2_0.rst`). The spares cost 0.51 mW of the partition's power
-against the same RTL laid out without them. CI passed on the same commit,
-CISUMMARY.
+(`runs/release_2_0.rst`). The partition's power rose by 0.50 mW
+against the same RTL laid out without spares. CI passed on the same commit,
+8 of 8 steps in 15 min 59 s.
 
 ![Partition with spares](doc/hb_part_spares.png)
 
@@ -178,7 +179,11 @@ no tags; each release is named by its commit.
   above 10,000 cells, at both levels, so they are run on the same layouts
   outside sign-off. On release 2.0's partition (a layout whose DEF equals
   the release run's) the DRC with every extra rule (`make
-  drc-extra-part`, 862 rules) found no marker, in 795 s. BLOCKEXTRA
+  drc-extra-part`, 862 rules) found no marker, in 795 s. The block's
+  extra decks were not run to their end on release 2.0: `make
+  drc-extra-top` was stopped unfinished twice, once to free the cores for
+  the release run and once when its decks took the memory of the release
+  run's sign-off (release 2.0 record, section 1).
   On earlier layouts the block's latch-up deck with rules LU.c and LU.c1
   (`extra4`) never ended: the command stopped it at its 180-minute
   time-out on release 1.0.1's layout, and runs on releases 1.1 and 1.1.1
