@@ -315,8 +315,9 @@ Run                                Commit      Verdict
 ``hb_part`` extra rule decks       578d981     DRC with 862 rules passed, 0 markers, 795 s
 ``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (third release 2.0 start)
 ``hb_top`` ``--release``           b3eff04     killed out of memory beside ``make drc-extra-top`` (third start)
-``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (release 2.0 run)
-``hb_top`` ``--release``           b3eff04     TOPROW (release 2.0 run)
+``hb_part``, ``hb_top``            b3eff04     cut off by the machine's shutdown, results lost (fourth start)
+``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (release 2.0 run; mutants 29 of 30)
+``hb_top`` ``--release``           b3eff04     SIGNOFF PASS, 31 checks passed (release 2.0 run)
 =================================  ==========  ==================================================
 
 3 Records

@@ -17,21 +17,26 @@ placed by the flow (floorplan section 9). The run was made from a fresh
 clone of that commit with ``build/`` linked to an empty folder. ``make
 signoff`` built both levels, ran the sign-off command at each with the
 release bars, wrote the hand-off views and lists of spares, and ran every
-own check. It started at 12:05:15 and took RELTIME.
+own check. It started at 12:17:47 and took 1 h 41 min 36 s.
 
-Three earlier starts did not end in a release. Two were made on commit
+Four earlier starts did not end in a release. Two were made on commit
 578d981, whose layout scripts are this release's. The first, at 10:13:27,
 was stopped after 5 min 53 s during the partition's sign-off, when a
 command meant to stop a working run elsewhere matched its sign-off
 process too; its folder was emptied. The second, at 10:19:27, ran to the
 end in 54 min 23 s and failed one own check, the block's view read-back
-(section 5), which commit 078c9d7 corrected. Its DEFs equal this run's:
-FIRSTDEFS. The third, on commit b3eff04 at 11:17:06, passed the
+(section 5), which commit 078c9d7 corrected. Its folder went with the
+machine it ran on (below), so its DEFs are not compared with this run's;
+its sign-off figures were within the record check's 2% of
+``runs/signoff.csv``, as this run's are. The third, on commit b3eff04 at 11:17:06, passed the
 partition's sign-off and was killed by the kernel out of memory during
 the block's, 31 min 11 s in, when a DRC run of the block's extra decks
 (``make drc-extra-top``) was started beside it on the working layout.
-That DRC run was stopped unfinished, and this run started from an empty
-folder.
+That DRC run was stopped unfinished. The fourth, on commit b3eff04 at
+12:05:15 from an empty folder, was cut off when the machine it ran on was
+shut down; its folder went with that machine, and nothing of it is read
+here. This run, the fifth, started from a new clone and an empty folder
+on a new machine, with nothing else running beside it but CI.
 
 The steps and their results are listed below. The times are read from the
 files that each step wrote.
@@ -39,10 +44,10 @@ files that each step wrote.
 =================================  ===================================================  ================
 Step                               Result                                               Ended after
 =================================  ===================================================  ================
-Partition layout and sign-off      SIGNOFF PASS hb_part: 30 passed                      PARTTIME
-Block layout and sign-off          TOPVERDICT                                           TOPTIME
-Hand-off                           HANDOFF                                              HANDOFFTIME
-Own checks                         OWNCHECKS                                            RELTIME
+Partition layout and sign-off      SIGNOFF PASS hb_part: 30 passed                      22 min 31 s
+Block layout and sign-off          SIGNOFF PASS hb_top: 31 passed                       1 h 30 min 31 s
+Hand-off                           24 files; 4 SDC read-backs within 1 ps               1 h 37 min 19 s
+Own checks                         17 of 17 passed                                      1 h 41 min 36 s
 =================================  ===================================================  ================
 
 The verdicts as the command printed them:
@@ -50,13 +55,21 @@ The verdicts as the command printed them:
 ::
 
    SIGNOFF PASS hb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   TOPLINE
+   SIGNOFF PASS hb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The block's sign-off began at 12:46:10 and ended at 13:48:18 (1 h 2 min);
+its DRC item ended last, at 3,755 s. The whole run took 47 minutes longer
+than the second start's 54 min 23 s on the earlier machine; the run does
+not tell how much of that is the new machine and how much the CI run
+beside its first 24 minutes.
 
 ``signoff/pending`` is empty. CI (``.ci/run``, which calls ``make ci``) was
-run on commit b3eff04 in a fresh clone with an empty ``HOME``, beside this
-run: 8 steps passed and none failed, in 15 min 59 s, of which the
-function checks of both levels took 839 s. On commit 578d981 it had
-passed the same 8 steps in 16 min 39 s.
+run on commit b3eff04 in a fresh clone with an empty ``HOME``: 8 steps
+passed and none failed, in 15 min 59 s, of which the function checks of
+both levels took 839 s. On commit f58f52d, which differs from b3eff04 in
+documents only, it ran in a fresh clone with an empty ``HOME`` beside this
+run and passed the same 8 steps in 23 min 25 s, of which the function
+checks took 1,132 s. On commit 578d981 it had passed them in 16 min 39 s.
 
 2 Spare Cells
 =============
@@ -105,6 +118,12 @@ The check's clock item was also seen to fail on the database of the first
 insertion, whose spare flip-flops had no clock net (design review R46):
 ``FAIL  spare flip-flops on the core_clk tree: 71 faults, first
 spare_00_dff_0/CLK is unconnected``.
+
+The pictures of both levels with their spare clusters marked
+(``doc/hb_part_spares.png``, ``doc/hb_top_spares.png``) and of the routed
+block (``doc/hb_top_layout.png``) were drawn again from this run's DEFs,
+with the commands of their make targets, into a scratch folder; all three
+equal the committed files byte for byte.
 
 The sign-off command needed no entry for the spares. Its equivalence check
 proved the final netlists equal to the synthesized ones, with the spare
@@ -182,7 +201,12 @@ Flat timing                     func setup +0.305 ns, hold +0.095 ns (+0.155 ns 
 Clock arrivals                  block core_clk registers mean 2.304 ns slow, 1.034 ns fast; partitions'
                                 registers within 0.245 ns (slow) and 0.112 ns (fast) of the top's mean
 Timing self-test                flat timing at 8.5 ns fails (setup -0.795 ns)
-View read-back                  VIEWSRESULT
+View read-back                  block Liberty at light inputs within -4.2 to +3.6 ps of sign-off at every
+                                corner (2,019 to 2,021 slacks, bound 10 ps); partition Liberty within -6.7
+                                to +11.3 ps of its extracted netlist at the inputs and -2.0 to +1.5 ps at
+                                the outputs (bound 15 ps); self-tests fail (block slow view of the fast
+                                libraries: 2,019 of 2,019 slacks over 10 ps off; a LEF naming Metal9;
+                                partition fast view of the slow libraries: outputs 1.14 to 1.89 ns late)
 Spare cells                     both levels as in section 2; self-test fails as shown there
 Cells by kind                   partition 24,584 placed (bound 24,926) and 858 spare; block 30,810
                                 (bound 32,485) and 506 spare
@@ -203,8 +227,10 @@ routed net. The check already left out inputs whose own port net is
 heavy; from commit 078c9d7 it also leaves out inputs whose clock's port
 net is heavy, and lists them. On that run's hand-off the corrected check
 passed at every corner (light inputs within -4.2 to +3.6 ps), and its
-self-tests still failed on a view of the wrong corner and on the
-partition's view written with the wrong libraries. This run is the second.
+self-tests still failed on the block's slow view written with the fast
+libraries, on an abstract naming an unknown layer and on the partition's
+fast view written with the slow libraries. This run ran the corrected
+check (table above).
 
 6 Mutants and Coverage
 ======================
@@ -216,17 +242,25 @@ Figure                      hb_part            hb_top
 ==========================  =================  =================
 Lines covered               100% (381 of 381)  99.8% (834 of 836)
 Branches covered            100% (163 of 163)  99.2% (366 of 369)
-Mutants caught, all         30 of 30           27 of 30
+Mutants caught, all         29 of 30           27 of 30
 Mutants caught, control     18 of 20           19 of 20
 ==========================  =================  =================
 
-The survivors are release 1.2's, each with its listed reason (README,
-known weaknesses): at the partition mutant 91 (a slot choice stuck on,
-which changes ``sort_data`` only while ``sort_valid`` is low) and 103 (a
-pipeline valid flag without reset); at the block mutants 3 (a clock gate's
-test enable stuck at 0, which acts only while ``scan_en`` is high), 4 (a
-calendar entry time without reset), 11 (the output buffer's second word
-without reset) and 93 (a port gate that opens every cycle). No new mutant
+The survivors are listed with their reasons (README, known weaknesses).
+At the partition: mutant 26 (``u_release.slot_time`` without reset, which
+is written before it is read), 91 (a slot choice stuck on, which changes
+``sort_data`` only while ``sort_valid`` is low) and 103 (a pipeline valid
+flag without reset). At the block: mutants 3 (a clock gate's test enable
+stuck at 0, which acts only while ``scan_en`` is high), 4 (a calendar
+entry time without reset), 11 (the output buffer's second word without
+reset) and 93 (a port gate that opens every cycle). All but mutant 26 are
+release 1.2's survivors. The second start, on the same RTL and bench, had
+no survivor in the partition's full draw (30 of 30). The command judges a
+mutant that takes a register's reset away by a proof under a CPU-time
+limit of 20 s (its command line is the run's
+``mutants/proofs/proof26.log.cmd``); here the proof was stopped at that
+limit with an empty log. Release 1.1's record lists the same mutant with
+the same reason and the same change between runs. No other mutant
 survived, so the locked bench needed no new test. One block mutant (24)
 was set aside by the command's rule, without proof, and redrawn.
 

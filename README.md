@@ -13,8 +13,8 @@ framing, a 256x64 output buffer and an APB register file.
 The routed block of release 2.0, L-shaped with the serializer's notch at
 the upper right: three partitions on the bottom row, the fourth above the
 band, the top's logic in the strip at the inner corner (`make
-doc/hb_top_layout.png`, from a working checkout whose DEF equals the
-release run's).
+doc/hb_top_layout.png`, drawn in a working checkout; drawn again from the
+release run's DEF, it equals this file byte for byte).
 
 The targets and the figures measured against them are listed below. Every
 figure comes from the release run of release 2.0 (commit b3eff04,
@@ -50,7 +50,7 @@ section Release 2.0) unless the Run column names another;
 | Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk); 124 spare flip-flops on none | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
 | Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.8%, 99.2% | release run |
-| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 100%, 90.0% (30 of 30 and 18 of 20); block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run |
+| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 96.7%, 90.0% (29 of 30 and 18 of 20); block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run |
 | Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -4.2 to +3.6 ps of sign-off at light inputs; partition Liberty -6.7 to +11.3 ps at the inputs and -2.0 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
 
 ## Release 2.0
@@ -87,17 +87,20 @@ spares and found four major and seven minor faults (design review section
 
 From a fresh clone of that commit with an empty build folder, `make
 signoff` built both levels, ran the sign-off command at each with the
-release bars, wrote the hand-off and ran every own check: RELSUMMARY
-(`runs/release_2_0.rst`). The partition's power rose by 0.50 mW
+release bars, wrote the hand-off and ran every own check: SIGNOFF PASS
+hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), 24 hand-off files
+with four SDC read-backs within 1 ps, 17 of 17 own checks, in 1 h 41 min
+36 s (`runs/release_2_0.rst`). The partition's power rose by 0.50 mW
 against the same RTL laid out without spares. CI passed on the same commit,
-8 of 8 steps in 15 min 59 s.
+8 of 8 steps in 15 min 59 s, and on f58f52d, which differs from it in
+documents only, in 23 min 25 s beside the release run.
 
 ![Partition with spares](doc/hb_part_spares.png)
 
 The partition of release 2.0 with its 39 spare clusters in red (`make
-doc/hb_part_spares.png`, from a working checkout whose DEF equals the
-release run's): a lattice over the intake band and the right-hand column,
-and rows of clusters in the channels between the left column's SRAMs.
+doc/hb_part_spares.png`; drawn again from the release run's DEF, it
+equals this file byte for byte): a lattice over the intake band and the
+right-hand column, and rows of clusters in the channels between the left column's SRAMs.
 
 ![Block with spares](doc/hb_top_spares.png)
 
@@ -228,7 +231,12 @@ buffer's second word without reset (written before it is read) and a port
 gate that opens every cycle (it loads a word that nothing reads); at the
 partition a slot choice stuck on, which changes `sort_data` only while
 `sort_valid` is low, where the stream leaves it undefined, and a pipeline
-valid flag without reset. None is proved equivalent: the command's
+valid flag without reset. In the release 2.0 run a third partition mutant
+survived, the release's slot time without reset (written before it is
+read): the command's proof of it, which runs under a CPU-time limit,
+ended in the second release 2.0 start and in one run of release 1.1's RTL,
+and in this run and release 1.1's release run it was stopped at that
+limit with no answer. None is proved equivalent: the command's
 proofs of the four block survivors did not end, the slot choice's found
 that difference, and the valid flag's stopped undecided.
 The timing test at frame boundaries (`top:boundary`) holds the pipeline
