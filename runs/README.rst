@@ -318,6 +318,7 @@ Run                                Commit      Verdict
 ``hb_part``, ``hb_top``            b3eff04     cut off by the machine's shutdown, results lost (fourth start)
 ``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (release 2.0 run; mutants 29 of 30)
 ``hb_top`` ``--release``           b3eff04     SIGNOFF PASS, 31 checks passed (release 2.0 run)
+Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal release 2.0's (0 differences)
 =================================  ==========  ==================================================
 
 3 Records

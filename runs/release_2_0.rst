@@ -136,18 +136,24 @@ as a kind of their own, outside the placed-cell bound.
 
 Outline, pins and pin order, macro positions, power grid and clock plan
 are release 1.2's. The LEF abstracts of this run were compared with
-release 1.2's hand-off abstracts, pin by pin (name, direction, use and
-every port shape; the antenna figures follow the routing inside):
+release 1.2's, pin by pin (name, direction, use and every port shape; the
+antenna figures follow the routing inside). Release 1.2's abstracts were
+rebuilt for this from its own commit: a clone of 1b1403f with an empty
+build folder, ``make views-part`` and then ``make eco-views-part
+eco-views-top``, which lay out release 1.1.1's levels, apply the ECO and
+write the ECO levels' views, the files that release 1.2's hand-off copied
+(RELEASE_1_2 below stands for that clone's ``build/eco``):
 
 ::
 
-   $ python3 scripts/lef_pins.py RELEASE_1_2/hb_part.lef build/handoff/hb_part/hb_part.lef
+   $ python3 scripts/lef_pins.py RELEASE_1_2/hb_part/views/hb_part.lef build/handoff/hb_part/hb_part.lef
    lef_pins.py: 488 and 488 pins, 582 shapes in the first, 0 differences
-   $ python3 scripts/lef_pins.py RELEASE_1_2/hb_top.lef build/handoff/hb_top/hb_top.lef
+   $ python3 scripts/lef_pins.py RELEASE_1_2/hb_top/views/hb_top.lef build/handoff/hb_top/hb_top.lef
    lef_pins.py: 1544 and 1544 pins, 1943 shapes in the first, 0 differences
 
-The comparison was seen to fail on a copy of release 1.2's partition
-abstract with its rectangles moved by 1 um (72 differences).
+The comparison fails (exit 1) on a copy of release 1.2's partition
+abstract with every pin rectangle moved by 1 um in x (488 differences, run
+on the same files).
 
 4 Figures Against Release 1.2 and Without Spares
 ================================================

@@ -27,7 +27,7 @@ section Release 2.0) unless the Run column names another;
 | Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
 | Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 39 clusters, 858 cells, 12,171 um2 (2.52%); farthest register 129.4 um | `make check-spares-part`, release run |
 | Spare cells, block | 1% to 3%; every register within 250 um | 23 clusters, 506 cells, 7,178 um2 (1.26%); farthest register 232.6 um | `make check-spares-top`, release run |
-| LEF pins against release 1.2 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run |
+| LEF pins against release 1.2 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run against release 1.2's abstracts rebuilt from 1b1403f |
 | Power, partition (`edge_rate` run) | at most 22.0 mW | 13.75 mW (13.24 mW for the same RTL laid out without spares; 12.92 mW in release 1.2) | release run, goals |
 | Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 81.35 mW, of which 4 x 13.75 mW in the partitions (77.90 mW in release 1.2) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
