@@ -319,6 +319,7 @@ Run                                Commit      Verdict
 ``hb_part`` ``--release``          b3eff04     SIGNOFF PASS, 30 checks passed (release 2.0 run; mutants 29 of 30)
 ``hb_top`` ``--release``           b3eff04     SIGNOFF PASS, 31 checks passed (release 2.0 run)
 Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal release 2.0's (0 differences)
+``hb_part`` extra rule decks       b3eff04     DRC with 862 rules passed, 0 markers, 1,635 s (release 2.0 run's layout)
 =================================  ==========  ==================================================
 
 3 Records

@@ -276,9 +276,10 @@ was set aside by the command's rule, without proof, and redrawn.
 - No metal-only ECO was tried on the spares; that is the next job
   (floorplan section 9.6, design review R50).
 - The kit's extra rule decks, which the release bars leave out at both
-  levels. On the partition's layout of this release (a DEF equal to this
-  run's) ``make drc-extra-part`` ran all 862 rules and found no marker,
-  in 795 s. The block's extra decks were not run to their end on this
+  levels. On this run's partition layout, after the run in the same
+  clone, ``make drc-extra-part`` ran all 862 rules and found no marker, in
+  1,635 s (795 s on the working layout of commit 578d981 on the earlier
+  machine, also without a marker). The block's extra decks were not run to their end on this
   release: ``make drc-extra-top`` was started twice on the working layout
   and stopped unfinished both times, once to free the cores for the
   release run and once after it had taken the memory of the release

@@ -180,9 +180,9 @@ no tags; each release is named by its commit.
   domain must move a spare's clock pin onto a `pclk` leaf.
 - The kit's extra rule decks. The command's release bar leaves them out
   above 10,000 cells, at both levels, so they are run on the same layouts
-  outside sign-off. On release 2.0's partition (a layout whose DEF equals
-  the release run's) the DRC with every extra rule (`make
-  drc-extra-part`, 862 rules) found no marker, in 795 s. The block's
+  outside sign-off. On release 2.0's partition (the release run's own
+  layout) the DRC with every extra rule (`make drc-extra-part`, 862
+  rules) found no marker, in 1,635 s. The block's
   extra decks were not run to their end on release 2.0: `make
   drc-extra-top` was stopped unfinished twice, once to free the cores for
   the release run and once when its decks took the memory of the release
