@@ -3,8 +3,8 @@
 # Full sign-off of both levels and the block's extra rule decks
 # ==========================================================================
 
-.PHONY: views-top record signoff signoff-part signoff-top own-checks drc-extra-top drc-extra-part check-area-markers \
-	check-area-markers-selftest
+.PHONY: views-top record signoff signoff-part signoff-top own-checks drc-extra-top drc-extra-part \
+	check-area-markers check-area-markers-selftest check-space-markers check-space-markers-selftest
 
 views-top: $(TOP)/views/hb_top.lef $(TOP)/views/hb_top_slow.lib \
 	$(TOP)/views/hb_top_typ.lib $(TOP)/views/hb_top_fast.lib
@@ -84,6 +84,19 @@ check-area-markers:
 	for report in $(AREA_REPORTS); do \
 		python3 scripts/check_area_markers.py $$report $(AREA_LAYOUT) hb_top || exit 1; \
 	done
+
+# Spacing markers of the block's back-end deck, judged on the whole layout
+SPACE_REPORT = $(EXTRA_DRC)/drc/back.lyrdb
+
+check-space-markers:
+	test -f $(SPACE_REPORT) || (echo "no back-end DRC report of the block"; exit 1)
+	python3 scripts/check_space_markers.py $(SPACE_REPORT) $(AREA_LAYOUT) hb_top
+
+# The check must find the markers again on the cut layout that the DRC read.
+check-space-markers-selftest:
+	if python3 scripts/check_space_markers.py $(SPACE_REPORT) $(EXTRA_DRC)/drc/checked.gds hb_top \
+		> build/checks/space_selftest.log 2>&1; then echo "space check passed the cut layout"; exit 1; fi
+	grep -q '^FAIL  M' build/checks/space_selftest.log
 
 # The check must fail when the minimum is raised above the polygons' area.
 # Ten times the rule's minimum lies above every polygon that these markers
