@@ -320,6 +320,7 @@ Run                                Commit      Verdict
 ``hb_top`` ``--release``           b3eff04     SIGNOFF PASS, 31 checks passed (release 2.0 run)
 Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal release 2.0's (0 differences)
 ``hb_part`` extra rule decks       b3eff04     DRC with 862 rules passed, 0 markers, 1,635 s (release 2.0 run's layout)
+``hb_top`` extra rule decks        b3eff04     stopped after 2 h 36 min: extra0, extra4 unfinished; 4 M2.b and 8 M4.d markers, none on the whole GDS
 =================================  ==========  ==================================================
 
 3 Records

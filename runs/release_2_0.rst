@@ -279,12 +279,43 @@ was set aside by the command's rule, without proof, and redrawn.
   levels. On this run's partition layout, after the run in the same
   clone, ``make drc-extra-part`` ran all 862 rules and found no marker, in
   1,635 s (795 s on the working layout of commit 578d981 on the earlier
-  machine, also without a marker). The block's extra decks were not run to their end on this
-  release: ``make drc-extra-top`` was started twice on the working layout
-  and stopped unfinished both times, once to free the cores for the
-  release run and once after it had taken the memory of the release
-  run's sign-off (section 1). On earlier layouts its latch-up deck never
-  ended (README).
+  machine, also without a marker).
+- The block's extra decks did not all end. ``make drc-extra-top`` ran on
+  this run's block layout in the same clone after the run, from 14:31 (its
+  decks from 15:02), and was stopped at 17:08 to land the release, with
+  the front-end (``extra0``) and latch-up (``extra4``) extra decks still
+  running after 2 h 6 min. On earlier layouts the latch-up deck never
+  ended (README). The decks that ended are listed below.
+
+  ===================  =======  =========  ==========================================
+  Deck                 Markers  Run (s)    Judged
+  ===================  =======  =========  ==========================================
+  Main, front end      0        972
+  Main, wells          0        1,428
+  Main, back end       4        780        M2.b, none on the whole GDS
+  extra1               0        5,044
+  extra2               0        1,796
+  extra3               0        1,775
+  extra5               8        989        M4.d, each polygon 0.1449 um2 or more whole
+  extra0, extra4       --       --         stopped unfinished after 2 h 6 min
+  ===================  =======  =========  ==========================================
+
+  The four M2.b markers (a 45 nm notch) lie one in each partition at the
+  same place, 12.455 um above its bottom edge. Sign-off's own back-end
+  deck in this run listed the same four and set them aside as inside the
+  black-boxed partition, whose own decks, the extra rules too, found
+  none. The DRC reads each partition cut down to the region near its
+  edges. ``make check-space-markers`` (new with this record,
+  ``scripts/check_space_markers.py``) runs the kit's Mn.b space check
+  again on the merged Metal2 of the whole GDS within 3 um of each marker
+  and finds no pair closer than 0.21 um at any of them; its self-test,
+  the same check on the cut layout that the DRC read, finds each of the
+  four again and fails. The eight M4.d markers lie near the partitions'
+  top edges; ``scripts/check_area_markers.py`` measured each marked
+  polygon whole on the block's GDS at 0.1449 to 27.6 um2, against the
+  rule's 0.144 um2, and fails with the minimum raised tenfold (7 of 8).
+  Two earlier starts of ``make drc-extra-top`` on the working layout of
+  this release were stopped unfinished (section 1).
 - The density rules, since no metal fill is drawn.
 - The stimulus gaps of release 1.2's new runs stay, since the bench is
   locked: ``COUNT_LOST`` never takes five events in one cycle, the

@@ -182,11 +182,23 @@ no tags; each release is named by its commit.
   above 10,000 cells, at both levels, so they are run on the same layouts
   outside sign-off. On release 2.0's partition (the release run's own
   layout) the DRC with every extra rule (`make drc-extra-part`, 862
-  rules) found no marker, in 1,635 s. The block's
-  extra decks were not run to their end on release 2.0: `make
-  drc-extra-top` was stopped unfinished twice, once to free the cores for
-  the release run and once when its decks took the memory of the release
-  run's sign-off (release 2.0 record, section 1).
+  rules) found no marker, in 1,635 s. On the block's layout of the
+  release run, `make drc-extra-top` (started 14:31, decks from 15:02) was
+  stopped at 17:08 with its front-end (`extra0`) and latch-up (`extra4`)
+  extra decks unfinished after 2 h 6 min; every other deck ended. The
+  main decks' front end and wells and the extra decks 1, 2 and 3 found no
+  marker. The back end found four M2.b markers (a 45 nm notch), one in
+  each partition at the same place, 12.455 um above its bottom edge;
+  sign-off's own back-end deck listed the same four and set them aside
+  inside the black-boxed partition, whose own decks, extra rules too,
+  found none. The DRC reads each partition cut down to the region near its
+  edges. `make check-space-markers` runs the space check again near each
+  marker on the whole GDS and finds no pair closer than 0.21 um; on the
+  cut layout that the DRC read it finds each marker again. `extra5` found
+  eight M4.d markers near the partitions' top edges, each on a polygon of
+  0.1449 to 27.6 um2 whole (`make check-area-markers`; rule 0.144 um2). Earlier
+  runs of the block's extra decks were stopped unfinished twice on
+  release 2.0's working layout (release 2.0 record, section 1).
   On earlier layouts the block's latch-up deck with rules LU.c and LU.c1
   (`extra4`) never ended: the command stopped it at its 180-minute
   time-out on release 1.0.1's layout, and runs on releases 1.1 and 1.1.1
@@ -301,6 +313,7 @@ disk.
 | `make drc-extra-top` | The block's DRC with the kit's extra rules, outside sign-off (hours) |
 | `make drc-extra-part` | The partition's DRC with the kit's extra rules, outside sign-off (about 15 minutes) |
 | `make check-area-markers` | Minimum-area markers of that run, measured on the whole GDS |
+| `make check-space-markers` | Metal spacing markers of that run's back-end deck, checked again on the whole GDS, and its self-test on the cut layout |
 | `make ci` | The CI steps (the test command of `.ci/run`) |
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
