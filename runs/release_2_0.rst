@@ -69,7 +69,11 @@ passed and none failed, in 15 min 59 s, of which the function checks of
 both levels took 839 s. On commit f58f52d, which differs from b3eff04 in
 documents only, it ran in a fresh clone with an empty ``HOME`` beside this
 run and passed the same 8 steps in 23 min 25 s, of which the function
-checks took 1,132 s. On commit 578d981 it had passed them in 16 min 39 s.
+checks took 1,132 s. On commit 7d3a150, which adds ``make
+check-space-markers`` (section 7) and records, it passed them in a fresh
+clone with an empty ``HOME`` in 20 min 2 s, alone on this run's machine
+(function checks 962 s). On commit 578d981 it had passed them in 16 min
+39 s.
 
 2 Spare Cells
 =============

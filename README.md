@@ -92,8 +92,10 @@ hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), 24 hand-off files
 with four SDC read-backs within 1 ps, 17 of 17 own checks, in 1 h 41 min
 36 s (`runs/release_2_0.rst`). The partition's power rose by 0.50 mW
 against the same RTL laid out without spares. CI passed on the same commit,
-8 of 8 steps in 15 min 59 s, and on f58f52d, which differs from it in
-documents only, in 23 min 25 s beside the release run.
+8 of 8 steps in 15 min 59 s, on f58f52d, which differs from it in
+documents only, in 23 min 25 s beside the release run, and on 7d3a150,
+which adds `make check-space-markers` and records, in 20 min 2 s alone on
+the machine of the release run.
 
 ![Partition with spares](doc/hb_part_spares.png)
 
