@@ -96,12 +96,12 @@ reason = "asserted asynchronously, released through a two-stage reset synchroniz
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_port.apb_up", "u_apb_port.request_toggle", "u_core_registers.core_alive", "u_core_registers.core_linked", "u_core_registers.acknowledge_toggle"]
-reason = "request and acknowledge toggles and link levels of the APB crossing, each through a two-stage synchronizer"
+reason = "request and acknowledge toggles and link levels of the APB crossing, each through a two-stage synchronizer, and no toggle is changed by a reset (it moves only with a request or an answer, or while the link is down)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_port.request_write", "u_apb_port.request_address", "u_apb_port.request_wdata", "u_core_registers.response_rdata"]
-reason = "request and response words held from their toggle until the other side has synchronized it"
+reason = "request and response words held from their toggle until the other side has synchronized it, and changed by no reset"
 
 # --------------------------------------------------------------------------
 # Structure
