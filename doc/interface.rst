@@ -110,12 +110,13 @@ access takes at least two ``pclk`` cycles, and accesses to registers in the
 ``apb_paddr[1:0]`` is ignored, and every register is one 32-bit word. Bits
 that a register does not define read as 0 and ignore writes.
 
-An access ends with ``apb_pslverr`` high, and with read data 0, when its
-address is not in the register map (section 6) or when it targets a
-``core_clk`` register while the core domain is in reset or not yet reported
-out of reset (``STATUS.core_ready`` = 0). Such an access ends without waiting
-for the core domain, within 4 ``pclk`` cycles. Writes to read-only registers
-are ignored without an error.
+An access ends with ``apb_pslverr`` high, and with read data 0, within 4
+``pclk`` cycles when its address is not in the register map (section 6) or
+when it targets a ``core_clk`` register while the core domain is in reset.
+An access to a ``core_clk`` register that starts after the core domain has
+left reset but before ``STATUS.core_ready`` reads 1 either ends so or waits
+for the core domain and completes, and either is correct. Writes to
+read-only registers are ignored without an error.
 
 ``apb_prdata`` and ``apb_pslverr`` change only in the ``pclk`` cycle that
 ends a transfer, the one with ``apb_pready`` high. In every other cycle, wait
@@ -132,7 +133,8 @@ and a data value that this specification does not define.
 
 ``core_rst_n`` is synchronized to ``core_clk`` by a two-stage synchronizer.
 The core logic leaves reset on the second rising edge of ``core_clk`` after
-``core_rst_n`` rises. In ``test_mode`` the synchronizer is bypassed.
+``core_rst_n`` rises. Its inputs are sampled from the third edge on. In
+``test_mode`` the synchronizer is bypassed.
 
 While the core domain is in reset:
 
@@ -141,6 +143,11 @@ While the core domain is in reset:
   ``apb_pslverr`` high;
 * ``pclk`` registers (``ID``, ``SCRATCH``, ``STATUS``) work normally, and
   ``STATUS.core_ready`` reads 0.
+
+A core register access in progress when a core reset starts ends with
+``apb_pslverr`` high and read data 0, unless the core domain had already
+answered it. It then ends without an error, with the answer given before
+the reset (a read's register value, or a write that has taken effect).
 
 A core reset clears every ``core_clk`` register to its reset value, empties
 every FIFO, the calendars and the output buffer, and clears the time base.
@@ -162,7 +169,8 @@ first cycles after it, waits and completes once the APB domain has left reset.
 An APB reset in the middle of a core register access has one of two outcomes,
 and both are correct: an access that has already reached the core side
 completes there (a write takes effect), and an access that has not is
-abandoned. No response is given for either. Each half of the crossing stays in
+abandoned. No response is given for either, and a write never takes effect
+in part. Each half of the crossing stays in
 reset until the other half has seen its reset, so a new access after the APB
 reset always gets a response. Hit traffic is not affected by an APB reset.
 
@@ -176,7 +184,9 @@ The block keeps a 12-bit time counter that follows the TDC's coarse count.
 The first ``frame_sync`` sampled high after a core reset loads it: the port
 time of the cycle after that sample is 0. Port time then counts up by one
 each cycle and wraps at 4096. Until this first ``frame_sync``, edges are
-ignored, and ``TIME_STATUS.synced`` reads 0.
+ignored, and ``TIME_STATUS.synced`` reads 0. Edges presented at port times 0
+and 1 are ignored too, because the partitions take the time base two cycles
+later (section 7.2).
 
 The readout system raises ``frame_sync`` only in the cycle before the TDC's
 coarse count returns to 0, so at most once every 4,096 ticks. A pulse in the
@@ -198,8 +208,11 @@ that arrives at a full FIFO is dropped and counted in
 partition. Falling edges are granted ahead of rising edges, and within each
 group the channels take turns (round robin). A channel is granted again only
 after its previous edge has been decided by the pairing stage, which is at
-most once every three cycles. A calibration table access (section 6.3) takes
-the calibration memory for one cycle, and no edge is granted in that cycle.
+most once every three cycles. An edge decided again (section 4.4) takes the
+grant of the cycle in which it was decided, ahead of other edges, so each
+head it removes holds its channel for three cycles. A calibration table
+access (section 6.3) takes the calibration memory for one cycle, and no edge
+is granted in that cycle.
 
 At one edge per cycle over 16 channels, each channel presenting one edge
 every 16 cycles, no edge is dropped.
@@ -234,33 +247,50 @@ while port time is at most 1536 ticks past its coarse part, and is forgotten
 by the time port time is 1553 ticks past it. The channel then has no last
 hit, both for this rule and for pileup.
 
+Queued edges age, so that an edge whose partner was lost leaves the queue.
+An edge waits for a partner that is still kept at most 128 +
+``PART_DELIVERY_DELAY`` ticks (section 4.6), and the age limit of 1536 ticks
+is longer than that for every delay. A queue has expired once port time is
+1536 ticks past the coarse part of its newest edge. It is kept while port
+time is at most 1536 ticks past it, and has expired by the time port time is
+1553 ticks past it. The channel's next edge then removes the heads of the
+expired queue one at a time, and is appended once the queue is empty. A new
+edge of the queue's polarity whose stamp is 1536 ticks or more later than the
+head's also removes the head. Each edge removed by age is counted in
+``COUNT_ORPHAN``.
+
 A new edge of the other polarity is compared with the queue's head (the oldest
 queued edge). Let ``d`` be the signed difference, falling time minus rising
-time, of the two stamps. When ``0 <= d < 104`` ticks the two edges form a
-hit: the head is removed and the new edge is used. Otherwise the pair is
-impossible, and the earlier of the two edges is discarded and counted, while
-the later one is kept. The outcomes are listed below.
+time, of the two stamps. The age limit keeps every head less than 4096 ticks
+from a new edge, so ``d`` is exact and never wraps. When ``0 <= d < 104``
+ticks the two edges form a hit: the head is removed and the new edge is used.
+Otherwise the pair is impossible, and the earlier of the two edges is
+discarded and counted, while the later one is kept. The outcomes are listed
+below, in the order in which the rules are applied.
 
-==========================  ====================  ====================================================
-Case                        Queue holds           Outcome
-==========================  ====================  ====================================================
-New rising edge is stale    any                   Dropped, ``COUNT_ORPHAN`` + 1, and the queue is unchanged
-Head rising edge is stale   rising edges          The head is removed, ``COUNT_ORPHAN`` + 1, and the new falling edge is decided again against the next head (or appended)
-0 <= d < 104 ticks          either                A hit: the head is removed, the new edge is used
-d >= 104 ticks              rising edges          Over-width: the head is removed, ``COUNT_OVER_WIDTH`` + 1, and the new falling edge is decided again against the next head (or appended)
-d >= 104 ticks              falling edges         Over-width: the new rising edge is dropped, ``COUNT_OVER_WIDTH`` + 1, and the head stays
-d < 0                       rising edges          The new falling edge is an orphan: dropped, ``COUNT_ORPHAN`` + 1, and the head stays
-d < 0                       falling edges         The head is an orphan: removed, ``COUNT_ORPHAN`` + 1, and the new rising edge is decided again against the next head (or appended)
-==========================  ====================  ====================================================
+==========================================  =====================  ====================================================
+Case                                        Queue holds            Outcome
+==========================================  =====================  ====================================================
+New rising edge is stale                    any                    Dropped, ``COUNT_ORPHAN`` + 1, and the queue is unchanged
+Queue has expired                           either                 The head is removed, ``COUNT_ORPHAN`` + 1, and the new edge is decided again against the next head (or appended)
+New edge 1536 ticks or more after the head  edges of its polarity  The head is removed, ``COUNT_ORPHAN`` + 1, and the new edge is decided again against the next head (or appended)
+Head rising edge is stale                   rising edges           The head is removed, ``COUNT_ORPHAN`` + 1, and the new falling edge is decided again against the next head (or appended)
+0 <= d < 104 ticks                          either                 A hit: the head is removed, the new edge is used
+d >= 104 ticks                              rising edges           Over-width: the head is removed, ``COUNT_OVER_WIDTH`` + 1, and the new falling edge is decided again against the next head (or appended)
+d >= 104 ticks                              falling edges          Over-width: the new rising edge is dropped, ``COUNT_OVER_WIDTH`` + 1, and the head stays
+d < 0                                       rising edges           The new falling edge is an orphan: dropped, ``COUNT_ORPHAN`` + 1, and the head stays
+d < 0                                       falling edges          The head is an orphan: removed, ``COUNT_ORPHAN`` + 1, and the new rising edge is decided again against the next head (or appended)
+==========================================  =====================  ====================================================
 
-The stale rules are applied before ``d`` is looked at. A lost rising edge, a
-stray falling edge or a stray edge after a reset costs one hit and is counted
-once, and pairing recovers with the next pulse. A lost falling edge costs at
-most two pulses: the next falling edge is paired with the lost one's rising
-edge when they lie within 104 ticks (a hit with the wrong width), the next
-rising edge is then stale and counted, and pairing is back in step from the
-pulse after. A pulse of 104 ticks or more is counted as over-width, and its falling edge is then normally
-counted as an orphan when the channel's next rising edge arrives.
+A lost rising edge, a stray falling edge or a stray edge after a reset costs
+one hit and is counted once, and pairing recovers with the next pulse, also
+after any idle time. A lost falling edge costs at most two pulses: the next
+falling edge is paired with the lost one's rising edge when they lie within
+104 ticks (a hit with the wrong width), the next rising edge is then stale
+and counted, and pairing is back in step from the pulse after. A pulse of 104
+ticks or more is counted as over-width, and its falling edge is then counted
+as an orphan when the channel's next rising edge arrives or its queue
+expires.
 
 A hit's leading time ``L`` is the rising edge's stamp, its trailing time
 ``T`` the falling edge's, and its width ``W = T - L`` in fine units. A hit is
@@ -295,11 +325,16 @@ partitions: a write to ``PART_DELIVERY_DELAY`` at any partition's address
 writes it in all four (section 6.3), so that the four calendars always run
 equally late and the merge keeps leading-edge order. It should be written
 before the first ``frame_sync`` after a core reset. A
-change while the time base is loaded may lose hits as late or ahead. A drain pointer ``D`` names the
-next bucket to release. It passes up to two empty due buckets in one cycle,
-and reads a due bucket that holds hits one entry per cycle, so it may fall
-behind the due time and then catch up. The hits of one bucket are released in order of fine time, ties in
-the order they were written.
+change while the time base is loaded may lose hits as late or ahead.
+
+A drain pointer ``D`` names the next bucket to release. When the time base
+is loaded the drain starts at bucket 0, so a hit whose corrected leading
+time lies before port time 0 is late. The drain passes up to two empty due
+buckets in one cycle, and reads a due bucket that holds hits one entry per
+cycle, so it may fall behind the due time and then catch up. A bucket
+written in the cycle it falls due is read from the next cycle, so its hits
+leave one cycle later. The hits of one bucket are released in order of fine
+time, ties in the order they were written.
 
 A hit is dropped when it cannot be written, in one of the cases below.
 Where several cases apply, the hit is counted once, in the first of them.
@@ -314,7 +349,9 @@ Bucket ``t`` already holds four hits                 ``COUNT_BUCKET_FULL``
 ==================================================  =========================
 
 Without contention a hit is written 8 cycles after its later edge is
-presented at the partition's pins, and at most 13. With the drain on time, a
+presented at the partition's pins, and at most 13. Contention is a grant in
+the cycles the edge waits, to another edge, to an edge decided again or to a
+calibration access. With the drain on time, a
 hit whose write comes from port time ``t + PART_DELIVERY_DELAY + 1`` up to
 ``t + 128 + PART_DELIVERY_DELAY`` is neither late nor ahead. A pulse of the largest width
 (just under 104 ticks) therefore has ``128 - 104 - 8 = 16`` cycles of slack,
@@ -345,14 +382,18 @@ trailer and header words but no idle cycle: a hit alone in its bucket, with
 the drain on time, leaves the link a fixed number of cycles after its leading
 tick, or in the cycle after the link's previous word when that is later.
 
+Above the rated load the link rate is not bound: hits that the calendars
+cannot hold are dropped as ahead (section 4.6), and the merge may wait while
+a drain catches up.
+
 4.8 Clustering
 --------------
 
 Each merged hit is compared with every hit merged before it since the core
 reset. It is flagged as clustered when one of them has a channel number
 that differs by exactly 1 (across partition boundaries too, so 15 and 16 are
-adjacent, but 63 and 0 are not) and a leading time no more than
-``CLUSTER_WINDOW`` fine units earlier. The reset value of ``CLUSTER_WINDOW``
+adjacent, but 63 and 0 are not) and a leading time 0 to ``CLUSTER_WINDOW``
+fine units earlier (equal times count). The reset value of ``CLUSTER_WINDOW``
 is 853 (2.0 ns). Because the window is shorter than a tick, only hits of
 the same and the previous tick can qualify, and there are at most 31 of them
 (four a tick in each partition).
@@ -407,14 +448,19 @@ least three entries are free, and is otherwise dropped and counted. A header
 is written only when at least two entries are free. When it cannot be
 written, the whole frame is skipped: its hits are dropped, and the next header
 sent counts it in its frames-skipped field. A frame that is sent is therefore
-always complete, with its header and trailer.
+always complete, with its header and trailer. Up to four more words wait in
+registers after the buffer.
 
 Every hit lost after pairing is counted: in a partition's calendar
 (``COUNT_LATE``, ``COUNT_AHEAD``, ``COUNT_BUCKET_FULL``) and in the output
 buffer (``COUNT_OBUF_DROPPED``, which includes the hits of skipped frames). A
 trailer's dropped field is the number of such losses since the previous
 trailer was written. With random arrivals at the rated load of 64 channels at
-1.6 Mhit/s the measured loss is given in the README.
+1.6 Mhit/s the drains can fall tens of ticks behind their due time, and a
+pulse of ``w`` ticks is lost as ahead once its drain lags by ``w + 8`` ticks
+or more, so narrow pulses are lost first. The README gives the loss measured
+in the block testbench's random-arrival run, with the pulse widths it holds
+for.
 
 6 Registers
 ===========
@@ -526,6 +572,8 @@ Fifth hit of one tick in one partition              Dropped, ``COUNT_BUCKET_FULL
 Merge heads with equal times                        Lower partition first
 Output buffer full                                  Section 5.2
 APB access to a core register during a core reset   Ends at once with ``apb_pslverr`` high
+Core reset during a core register access            Ends with the answer given before the reset, otherwise with ``apb_pslverr`` high and data 0 (section 3.1)
+Core register access as the core reset ends         Started before ``STATUS.core_ready`` reads 1: ends with ``apb_pslverr`` high, or waits and completes; either is correct (section 2.4)
 APB reset during a core register access             Completed or abandoned (section 3.2); either is correct
 Counter increment against its read                  The read returns the value before or after the increment
 Events at a saturating counter, several a cycle     Added; the sum stops at 0xFFFF (release 1.2 on)

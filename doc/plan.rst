@@ -101,6 +101,16 @@ trailing time is forgotten 1536 ticks after its coarse count, by a sweep that
 checks one channel a cycle, so it is never compared across the wrap of the
 stamps.
 
+Queued edges age by the same sweep, which also checks the coarse count of
+each channel's newest queued edge. A queue whose newest edge is 1536 ticks
+old has expired, and a new edge of the queue's polarity that is 1536 ticks
+later than the head removes it, so no head is ever more than about 3,100
+ticks older than a new edge. A queue word carries one bit more than the
+stamp, the lap of port time in which the edge arrived, so that the pairing
+difference keeps its sign up to 4,096 ticks. The limit exceeds the longest
+wait for a partner that is still kept, 128 + 1023 ticks at the largest
+delivery delay.
+
 A channel is granted again only after its previous edge has written its
 queue. The pairing decision therefore never needs a bypass, and a single busy
 channel is granted at most once every three cycles. Three or more active
@@ -124,10 +134,14 @@ falling edges are granted first, and the TDC's delivery delay of the falling
 edge. The interface specification states this bound.
 
 The drain reads one entry per cycle and passes up to two empty buckets per
-cycle. At the rated load about 2.5% of buckets hold two to four hits, so the
-drain falls behind the due time by a few ticks at most and then catches up.
-A drain that passed only one empty bucket per cycle could never win back
-such a lag. Lateness is judged against
+cycle. At the rated load about 2.5% of buckets hold two to four hits. With
+random arrivals the merge's queue holds the partitions' releases, so a drain
+can fall tens of ticks behind the due time before it catches up, and a pulse
+of ``w`` ticks is lost as ahead once its drain lags by ``w + 8`` ticks or
+more. A drain that passed only one empty bucket per cycle could never win
+back such a lag. The release sorter holds ten entries. A full bucket keeps
+its four entries there for ten cycles, from the start of its read until its
+last hit leaves, so ten entries let a full bucket start every four cycles. Lateness is judged against
 the drain pointer, not the due time, so a drain that lags delays hits
 without losing them.
 
