@@ -253,7 +253,7 @@ An edge waits for a partner that is still kept at most 128 +
 is longer than that for every delay. A queue has expired once port time is
 1536 ticks past the coarse part of its newest edge. It is kept while port
 time is at most 1536 ticks past it, and has expired by the time port time is
-1553 ticks past it. The channel's next edge then removes the heads of the
+1617 ticks past it. The channel's next edge then removes the heads of the
 expired queue one at a time, and is appended once the queue is empty. A new
 edge of the queue's polarity whose stamp is 1536 ticks or more later than the
 head's also removes the head. Each edge removed by age is counted in

@@ -102,10 +102,11 @@ checks one channel a cycle, so it is never compared across the wrap of the
 stamps.
 
 Queued edges age by the same sweep, which also checks the coarse count of
-each channel's newest queued edge. A queue whose newest edge is 1536 ticks
-old has expired, and a new edge of the queue's polarity that is 1536 ticks
-later than the head removes it, so no head is ever more than about 3,100
-ticks older than a new edge. A queue word carries one bit more than the
+each channel's newest queued edge, kept in steps of 64 ticks to save 96
+flip-flops. A queue whose newest edge is 1537 to 1616 ticks old has expired,
+and a new edge of the queue's polarity that is 1536 ticks later than the
+head removes it, so no head is ever more than about 3,200 ticks older than a
+new edge. A queue word carries one bit more than the
 stamp, the lap of port time in which the edge arrived, so that the pairing
 difference keeps its sign up to 4,096 ticks. The limit exceeds the longest
 wait for a partner that is still kept, 128 + 1023 ticks at the largest
