@@ -64,21 +64,26 @@ one edge, and the macros block Metal1 to Metal4.
 Macro                  Orient  Lower left (um)    Pins face
 =====================  ======  =================  ============================
 Queue bank 0           FS      4.80, 238.14       Up, into the pairing channel
-Queue bank 1           N       4.80, 548.10       Down, into the pairing channel
-Calendar               N       4.80, 876.96       Down, toward bank 1
+Queue bank 1           N       4.80, 567.00       Down, into the pairing channel
+Calendar               N       4.80, 907.20       Down, toward bank 1
 Calibration table      N       827.52, 238.14     Down, into the intake band
 =====================  ======  =================  ============================
 
-The intake band is 230 um high, the pairing channel between the banks 90 um
-and the channel under the calendar 110 um. Each macro has a 4 um hard halo,
+The intake band is 230 um high, the pairing channel between the banks 110 um
+and the channel under the calendar 120 um. Each macro has a 4 um hard halo,
 and the 16 um in front of its pin edge is held to half density so that the
 capture registers sit at the pins and still leave room for pin access.
 
 The channel under the calendar carries the calendar's pins and the sort
 write logic, and all of its wiring leaves through the opening on its right.
-At 70 um its mouth overflowed horizontally in global routing, so it is 110
-um high. The strip between the calendar's halo and the core top (52 um) is
-a placement blockage. Vertical wiring cannot cross the left column, because
+At 70 um its mouth overflowed horizontally in global routing, so it was
+made 110 um high. The pairing channel was 90 um high until the queue ageing
+and the two more release entries added about 1,400 cells there and beside
+the calendar. The channels then filled to 86% and 90% of their area, hold
+buffers for the banks' pins were placed on the far side of the banks, and
+their wires (up to 1,800 um) failed sign-off's slew limit, so the two
+channels grew by 20 um and 10 um. The strip between the calendar's halo and
+the core top (22 um) is a placement blockage. Vertical wiring cannot cross the left column, because
 the macros block Metal2 and Metal4, so cells placed there were reached only
 through the 4.8 um between the column and the left die edge.
 

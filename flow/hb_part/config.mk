@@ -47,8 +47,8 @@ export CORE_AREA = 4.80 7.56 1245.12 1152.90
 export HB_QUEUE_PATTERN    = *queue*
 export HB_CALENDAR_PATTERN = *calendar*
 export HB_INTAKE_HEIGHT    = 230.0
-export HB_PAIR_CHANNEL     = 90.0
-export HB_SORT_CHANNEL     = 110.0
+export HB_PAIR_CHANNEL     = 110.0
+export HB_SORT_CHANNEL     = 120.0
 
 export MAKE_TRACKS         = flow/common/tracks.tcl
 export FASTROUTE_TCL       = flow/common/layers.tcl
