@@ -248,6 +248,12 @@ cells (12,171 um2) in the partition and 506 (7,178 um2) in the top. The
 cell report's sequential and antenna counts include the spare flip-flops
 and diodes, which the target takes off before it compares them.
 
+Release 2.1 adds function to the partition: the ageing of the pending
+queues and two more release entries, 1,356 cells after synthesis (18,872
+against 17,516). The partition's bound grows by those cells at release
+2.0's ratio of 1.40 placed cells to each synthesized one, from 24,926 to
+26,829. The top's bound stays at 32,485.
+
 8 Power
 =======
 

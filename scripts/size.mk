@@ -11,8 +11,10 @@ KINDS_LEFS_hb_top  = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcel
 	$(KIT_DIR)/lef/$(TOP_MEMORY).lef $(PART)/views/hb_part.lef
 
 # Placed cells may not grow past release 1.0's layouts, so that a power
-# change is not paid for in cells
-KINDS_MAX_hb_part ?= 24926
+# change is not paid for in cells. The partition's bound also takes the
+# cells of the queue ageing and the two release entries added in release
+# 2.1: 1,356 synthesized cells at release 2.0's 1.40 placed cells each.
+KINDS_MAX_hb_part ?= 26829
 KINDS_MAX_hb_top  ?= 32485
 
 .PHONY: cell-kinds
