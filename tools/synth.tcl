@@ -85,6 +85,15 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The outputs of the reset synchronizers stay as nets. Optimized into their
+# loads, the test-mode choice was once built with a consensus term, through
+# which the reset pin reached every core register and clock gate in
+# functional mode, past the synchronizer.
+set reset_outputs [get_nets -quiet -hierarchical *reset_sync.sync_rst_n]
+if {[llength $reset_outputs]} {
+  set_dont_touch $reset_outputs
+}
+
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
