@@ -232,13 +232,15 @@ Input           Effect
                 the time base. The SRAM contents, calibration tables among them, are kept.
                 Edges are ignored and ``hit_valid`` is low. An APB access to a ``core_clk``
                 register ends at once with ``apb_pslverr`` high, while ``ID``, ``SCRATCH``
-                and ``STATUS`` work and ``STATUS.core_ready`` reads 0. The core leaves reset
+                and ``STATUS`` work and ``STATUS.core_ready`` reads 0. An access in flight
+                ends with the core's answer if it came before the reset, otherwise with
+                ``apb_pslverr`` high and data 0. The core leaves reset
                 on the second ``core_clk`` edge after the pin rises, and ``core_ready``
                 returns to 1 within 8 ``pclk`` cycles after that. No frame is sent until the
                 first ``frame_sync``.
 ``presetn``     Holds ``apb_pready`` low, and no access is accepted. An access that starts
                 during or just after the reset waits and completes. A ``core_clk`` register
-                access in flight either completes or is abandoned, without a response. Each
+                access in flight either completes whole or is abandoned, without a response. Each
                 half of the crossing stays in reset until the other half has seen the reset,
                 so the next access gets a response. Hit traffic is not affected.
 ``test_mode``   Bypasses both synchronizers, so that ``core_rst_n`` and ``presetn`` drive the
