@@ -19,16 +19,16 @@ hb_part,timed_endpoints,28274
 hb_part,wire_length_um,1.58637e+06
 hb_top,bench_hit_rate_per_kcycle,984
 hb_top,bench_random_loss_ppm,0
-hb_top,cell_area_um2,572958
+hb_top,cell_area_um2,566938
 hb_top,core_area_um2,1.20771e+07
 hb_top,die_area_um2,1.215e+07
 hb_top,excepted_endpoints,402
 hb_top,exceptions,14
-hb_top,hold_slack_ns,0.130191
+hb_top,hold_slack_ns,0.016183
 hb_top,max_delays_ns,9.6
 hb_top,period_ns,9.6
-hb_top,power_mw,84.0741
-hb_top,setup_slack_ns,0.310783
+hb_top,power_mw,84.0934
+hb_top,setup_slack_ns,0.156417
 hb_top,synth_cells,17515
 hb_top,timed_endpoints,34812
-hb_top,wire_length_um,3.24464e+06
+hb_top,wire_length_um,3.30203e+06

@@ -45,7 +45,7 @@ foreach net [$block getNets] {
   set clocks [get_property [get_pins [[$register getInst] getName]/[[$register getMTerm] getName]] clocks]
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
   lassign [[$driver getInst] getLocation] x y
-  lappend leaves [list $net $x $y $sinks]
+  lappend leaves [list $net $x $y $sinks [$driver getInst]]
 }
 
 # Each SRAM's two clock pins lie a few microns apart. A buffer beside them
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
   if {$best < 0} {
     error "cts.tcl: no core_clk leaf with room for [$inst getName]"
   }
-  lassign [lindex $leaves $best] net x y sinks
+  lassign [lindex $leaves $best] net x y sinks driver
   set load_pins {}
   foreach term $pins {
     $term connect $net
@@ -96,6 +96,16 @@ foreach inst [$block getInsts] {
   incr hung 2
   puts "cts.tcl: [$inst getName] clock pins on [$net getName] through a buffer,\
     [format %.1f [expr {$best_distance / double($dbu)}]] um from the leaf driver"
+
+  # Where no leaf with room lies near, the leaf's wire grows by hundreds of
+  # microns: a sg13g2_buf_1 leaf driver 351 um from the new buffer gave
+  # 228 ps of clock slew at the typical corner (limit 150 ps). A leaf
+  # joined from over 100 um away gets a sg13g2_buf_4 driver.
+  set driver_cell [[$driver getMaster] getName]
+  if {$best_distance > 100 * $dbu && $driver_cell in {sg13g2_buf_1 sg13g2_buf_2}} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    puts "cts.tcl: [$driver getName] from $driver_cell to sg13g2_buf_4"
+  }
 }
 if {$hung != 4} {
   error "cts.tcl: $hung memory clock pins put back, 4 expected"

@@ -19,7 +19,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing_helper -setup
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
