@@ -263,6 +263,87 @@ cells and macros.
      - not read
      - 0
      - 570,148 (cells)
+   * - ``hb_part`` 12, mended RTL, channels 90 and 110 um (release 2.1 record)
+     - b18766d
+     - GDS
+     - +0.234 (s)
+     - 0
+     - +0.114 (s)
+     - 617
+     - not read
+     - not read
+   * - ``hb_part`` 13, channels 110 and 120 um
+     - b18766d, channels of 17d6b89
+     - GDS
+     - +0.160 (s)
+     - 0
+     - +0.098 (s)
+     - 144
+     - not read
+     - not read
+   * - ``hb_part`` 14, queue ages in steps of 64 ticks
+     - 17d6b89
+     - GDS
+     - +0.256 (s)
+     - 0
+     - +0.073 (s)
+     - 302
+     - 0
+     - 511,971 (cells)
+   * - ``hb_top`` 11, mended RTL, views of ``hb_part`` 12
+     - c438a75
+     - GDS
+     - +0.223 (s)
+     - 0
+     - +0.105 (s)
+     - not read
+     - not read
+     - not read
+   * - ``hb_top`` 12, views of ``hb_part`` 14, wires cut at 800 um
+     - 780a479, channels of 17d6b89
+     - GDS
+     - +1.118 (s)
+     - 0
+     - +0.116 (s)
+     - 536
+     - not read
+     - not read
+   * - ``hb_top`` 13, wires cut at 500 um
+     - 17d6b89
+     - GDS
+     - +0.253 (s)
+     - 0
+     - +0.120 (s)
+     - not read
+     - not read
+     - not read
+   * - ``hb_top`` 14, reset synchronizer outputs kept in synthesis
+     - 4e16a39
+     - GDS
+     - +0.311 (s)
+     - 0
+     - +0.130 (s)
+     - not read
+     - 0
+     - 572,958 (cells)
+   * - ``hb_top`` 15, a far SRAM clock leaf's driver sized up
+     - 2abe76a, ``cts.tcl`` of 2b73758 without the margin
+     - GDS
+     - -0.755 (s)
+     - not read
+     - +0.032 (s)
+     - not read
+     - not read
+     - 567,820 (cells)
+   * - ``hb_top`` 16, last setup repair at 0.5 ns margin
+     - 2b73758
+     - GDS
+     - +0.156 (s)
+     - 0
+     - +0.016 (s)
+     - not read
+     - 0
+     - 566,938 (cells)
 
 2 Sign-off Runs
 ===============
@@ -321,6 +402,17 @@ Run                                Commit      Verdict
 Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal release 2.0's (0 differences)
 ``hb_part`` extra rule decks       b3eff04     DRC with 862 rules passed, 0 markers, 1,635 s (release 2.0 run's layout)
 ``hb_top`` extra rule decks        b3eff04     stopped after 2 h 36 min: extra0, extra4 unfinished; 4 M2.b and 8 M4.d markers, none on the whole GDS
+``hb_part`` function checks        780a479     SIGNOFF PARTIAL, 5 passed (mended RTL; survivors 24, 28, 90, 103)
+``hb_top`` function checks         cb766a9     SIGNOFF PARTIAL, 5 passed (12 runs; mutants 27 of 30)
+``hb_part`` ``make record``        e530640     20 figures recorded (figure checks alone)
+``hb_part`` ``--release``          e530640     SIGNOFF PASS, 30 checks passed (working checkout)
+``hb_top`` ``make record``         4e16a39     15 figures recorded after the partition's sign-off
+``hb_part`` ``--release``          2abe76a     SIGNOFF PASS, 30 checks passed (first release 2.1 start)
+``hb_top`` ``--release``           2abe76a     FAIL: clocks only, slew 228 ps at a spare flip-flop (first start)
+``hb_part`` extra rule decks       2abe76a     DRC with 862 rules passed, 0 markers, 647 s (layout of the release 2.1 run)
+``hb_top`` ``make record``         2b73758     15 figures recorded (layout ``hb_top`` 16)
+``hb_part`` ``--release``          2b73758     SIGNOFF PASS, 30 checks passed (release 2.1 run)
+``hb_top`` ``--release``           2b73758     SIGNOFF PASS, 31 checks passed (release 2.1 run)
 =================================  ==========  ==================================================
 
 3 Records
@@ -329,6 +421,7 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
 ``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst``,
-``release_1_2.rst`` and ``release_2_0.rst`` for the release runs. Each
+``release_1_2.rst``, ``release_2_0.rst`` and ``release_2_1.rst`` for the
+release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.
