@@ -243,8 +243,9 @@ between scan flip-flops, where only a clock-to-output delay stands against
 the 0.15 ns hold margin.
 
 From release 2.0 the spare cells (floorplan section 9) are a kind of their
-own, which the placed-cell bound leaves out like fill and macros: 858
-cells (12,171 um2) in the partition and 506 (7,178 um2) in the top. The
+own, which the placed-cell bound leaves out like fill and macros: in
+release 2.1, 814 cells (11,547 um2) in the partition and 484 (6,866 um2)
+in the top. The
 cell report's sequential and antenna counts include the spare flip-flops
 and diodes, which the target takes off before it compares them.
 

@@ -15,7 +15,8 @@ from the layouts of release 1.1 (commit 5e6ca26, the release run of
 byte in its DEFs, and its release run signed off both levels. Release 1.2
 (``runs/release_1_2.rst``) is a functional ECO on release 1.1.1's routed
 layouts of both levels, and section 11 lists what it changes for chip
-integration.
+integration. Releases 2.0 and 2.1 were laid out afresh, and sections 12
+and 13 list what they change.
 
 1 Outline and Partitions
 ========================
@@ -172,28 +173,28 @@ Partition's own tree               Skew limit 0.15 ns, at most 8 sinks a leaf
 =================================  =============================================
 
 The clock arrivals were measured by ``make check-clocks`` in the release
-2.0 run, with sign-off's extracted parasitics of each level, and each
+2.1 run, with sign-off's extracted parasitics of each level, and each
 pin's arrival taken midway between its early and late arrival. The
 register counts include the spare flip-flops, which are sinks of the tree
-(46 at the top, 78 in each partition). They are listed below in ns, as
+(44 at the top, 74 in each partition). They are listed below in ns, as
 minimum, mean and maximum.
 
 ======================================  ========  ======  =====================  =====================
 Sinks                                   Clock     Count   Slow                   Fast
 ======================================  ========  ======  =====================  =====================
-Top registers                           core_clk  5,130   2.097, 2.304, 2.571    0.928, 1.034, 1.186
-Top registers on port paths             core_clk  131     2.282, 2.321, 2.332    1.010, 1.063, 1.075
-Output-buffer SRAM clock pins           core_clk  4       2.607, 2.648, 2.689    1.206, 1.230, 1.254
-Partition clock pins                    core_clk  4       0.556, 0.637, 0.670    0.277, 0.315, 0.336
-Partition registers, timed flat         core_clk  17,700  1.978, 2.138, 2.297    0.883, 0.962, 1.073
-Partition registers, partition alone    core_clk  4,425   1.469, 1.550, 1.677    0.624, 0.663, 0.754
-Top registers                           pclk      125     0.508, 0.514, 0.521    0.214, 0.217, 0.221
+Top registers                           core_clk  5,128   2.542, 2.687, 2.913    1.066, 1.132, 1.221
+Top registers on port paths             core_clk  131     2.691, 2.854, 2.883    1.141, 1.205, 1.215
+Output-buffer SRAM clock pins           core_clk  4       3.056, 3.079, 3.102    1.280, 1.288, 1.296
+Partition clock pins                    core_clk  4       0.824, 0.926, 1.086    0.350, 0.383, 0.412
+Partition registers, timed flat         core_clk  18,504  2.358, 2.557, 2.840    0.998, 1.089, 1.196
+Partition registers, partition alone    core_clk  4,626   1.552, 1.650, 1.772    0.655, 0.714, 0.792
+Top registers                           pclk      127     0.646, 0.650, 0.654    0.280, 0.281, 0.284
 ======================================  ========  ======  =====================  =====================
 
-The top's registers span 0.475 ns at slow and 0.258 ns at fast, and three
+The top's registers span 0.371 ns at slow and 0.155 ns at fast, and three
 quarters of them lie behind clock gates. Timed flat, the four partitions'
-register means lie 0.134 to 0.245 ns from the top's register mean at slow
-and 0.051 to 0.112 ns at fast, against the 0.5 ns that the check allows.
+register means lie 0.030 to 0.231 ns from the top's register mean at slow
+and 0.014 to 0.074 ns at fast, against the 0.5 ns that the check allows.
 
 The port budgets are the specification's and count from the clock arrival
 at the block's registers. They are listed below.
@@ -448,9 +449,7 @@ differences, as the interface specification, section 6.2, explains.
 ================
 
 ``make handoff`` writes the views of both levels into
-``build/handoff/hb_part/`` and ``build/handoff/hb_top/``, and ``make
-eco-handoff`` writes those of release 1.2's ECO levels into
-``build/eco/handoff/``, by the same rules. All files are
+``build/handoff/hb_part/`` and ``build/handoff/hb_top/``. All files are
 copied from the layouts at one moment, and the hand-off stops if a source
 changes during the copy. The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs' fast views at
@@ -562,10 +561,10 @@ The gaps known at the time of writing are listed below.
      - The block's sign-off sets ``decks.extra_rules = false``, as the
        command's own release bar does above 10,000 cells. ``make
        drc-extra-top`` runs them on the block alone, with the partitions'
-       contents left out as in every block run of the command. On the
-       release layout its main decks and four of the six extra decks found
-       nothing. The front-end and latch-up decks are recorded in the
-       release 1.0.1 record, section 4.
+       contents left out as in every block run of the command. It was not
+       run on release 2.1's layout; release 2.0's record gives the last
+       run, on that release's layout, with two decks unfinished. The
+       partition's extra decks found no marker on release 2.1's layout.
    * - Insertion delay at the typical corner
      - ``make check-clocks`` times the slow and fast corners only.
    * - Scan capture
@@ -654,3 +653,50 @@ listed below.
    * - Programming
      - Unchanged from release 1.2 (the loss and error counters stop at
        0xFFFF, section 8).
+
+13 Changes in Release 2.1
+=========================
+
+Release 2.1 mends four defects of release 2.0's RTL (pairing after a long
+idle, the calendar drain's rate, the APB crossing across a reset and
+address 0x000C) and lays both levels out afresh from the mended RTL on
+release 2.0's outlines, pins, power grid, clock plan and spare-cell plan.
+The changes for chip integration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ports, pins and outline of both levels
+     - Unchanged. Each LEF abstract equals release 2.0's pin by pin
+       (``scripts/lef_pins.py``, 488 and 1,544 pins); only the antenna
+       figures differ.
+   * - Partition floorplan
+     - The pairing channel between the queue banks is 110 um high and
+       the channel under the calendar 120 um (90 and 110 um before), so
+       bank 1 and the calendar sit 18.9 and 30.2 um higher. Nothing of
+       this shows at the partition's pins.
+   * - Power grid and feed points
+     - Unchanged, so the feed-point tables of both levels stand.
+   * - Clock tree
+     - Built afresh on the same clock plan. The insertion delays of
+       section 4 are those of the release 2.1 run: the block's registers
+       at a mean of 2.687 ns slow and 1.132 ns fast.
+   * - Spare cells
+     - 37 clusters (814 cells) in each partition and 22 (484 cells) in
+       the top, listed in ``LEVEL_spares.csv`` of the hand-off.
+   * - Views (LEF, Liberty at three corners), GDS, netlist, SPEF and
+       hand-off SDCs of both levels
+     - New, from the release 2.1 run, in ``build/handoff/``.
+   * - Power
+     - Partition 14.42 mW and block 84.09 mW in sign-off's
+       workloads, up from 13.75 and 81.35 mW, with the added logic.
+   * - Programming
+     - Address 0x000C (word 3 of the ``pclk`` block) now ends with
+       ``apb_pslverr`` high and data 0. A core register access cut by a
+       core reset ends with the answer given before the reset or with an
+       error and data 0 (section 5). Edges that wait in a channel's queue
+       for 1,536 ticks or more are dropped and counted in
+       ``COUNT_ORPHAN`` (interface specification, section 4.4).

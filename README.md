@@ -10,52 +10,126 @@ framing, a 256x64 output buffer and an APB register file.
 
 ![Routed block](doc/hb_top_layout.png)
 
-The routed block of release 2.0, L-shaped with the serializer's notch at
+The routed block of release 2.1, L-shaped with the serializer's notch at
 the upper right: three partitions on the bottom row, the fourth above the
 band, the top's logic in the strip at the inner corner (`make
 doc/hb_top_layout.png`, drawn in a working checkout; drawn again from the
 release run's DEF, it equals this file byte for byte).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 2.0 (commit b3eff04,
-section Release 2.0) unless the Run column names another;
+figure comes from the release run of release 2.1 (commit 2b73758,
+section Release 2.1) unless the Run column names another;
 `runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
 | Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
-| Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 39 clusters, 858 cells, 12,171 um2 (2.52%); farthest register 129.4 um | `make check-spares-part`, release run |
-| Spare cells, block | 1% to 3%; every register within 250 um | 23 clusters, 506 cells, 7,178 um2 (1.26%); farthest register 232.6 um | `make check-spares-top`, release run |
-| LEF pins against release 1.2 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run against release 1.2's abstracts rebuilt from 1b1403f |
-| Power, partition (`edge_rate` run) | at most 22.0 mW | 13.75 mW (13.24 mW for the same RTL laid out without spares; 12.92 mW in release 1.2) | release run, goals |
-| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 81.35 mW, of which 4 x 13.75 mW in the partitions (77.90 mW in release 1.2) | release run, goals |
+| Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 37 clusters, 814 cells, 11,547 um2 (2.26%); farthest register 138.9 um | `make check-spares-part`, release run |
+| Spare cells, block | 1% to 3%; every register within 250 um | 22 clusters, 484 cells, 6,866 um2 (1.21%); farthest register 231.7 um | `make check-spares-top`, release run |
+| LEF pins against release 2.0 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run's hand-off against release 2.0's abstracts rebuilt from 77e001c |
+| Power, partition (`edge_rate` run) | at most 22.0 mW | 14.42 mW (13.75 mW in release 2.0) | release run, goals |
+| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 84.09 mW, of which 4 x 14.42 mW in the partitions (81.35 mW in release 2.0) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
-| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.305 ns, block +0.537 ns | release run |
-| Hold, fast corner | slack >= 0 | partition +0.103 ns, block +0.095 ns | release run |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.386 ns, block +7.389 ns setup; hold as above | release run |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.305 ns, hold +0.095 ns, +0.155 ns across the partition boundary | `make check-flat-timing`, release run |
+| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.256 ns, block +0.156 ns | release run |
+| Hold, fast corner | slack >= 0 | partition +0.073 ns, block +0.016 ns | release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.302 ns, block +7.326 ns setup; hold as above | release run |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.160 ns, hold +0.016 ns, +0.16 ns setup and +0.12 ns hold across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
-| Loss with random arrivals at the same rate | counted | 0 ppm | block bench `random_load` |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.083%, block 0.085% (fed at the chip's TopMetal2 crossings) | release run |
-| Partition size | about 17,000 cells (est.); placed cells, spares out, at most release 1.0's 24,926 | 17,516 synthesized, 24,584 placed and 858 spare | `make cell-kinds`, release run |
-| Top size | about 14,500 cells (est.); placed cells, spares out, at most release 1.0's 32,485 | 17,439 synthesized, 30,810 placed and 506 spare | `make cell-kinds`, release run |
-| Utilization at the floorplan | partition sized at 52% | 51.2% (window 49% to 55%), 57.2% after placement with spares | `make check-floorplan-part`, release run |
+| Calendar drain rate | one entry a cycle (interface specification 4.6) | six full buckets in 24 cycles; runs of 2/4, 3/4 and 1/4 hits in 20, 22 and 18 cycles | partition bench `drain_rate` |
+| Loss with random arrivals at the same rate | counted | 0 ppm for pulses of 3 to 40 ticks (11,901 hits in six frames of load, gaps exponential after a dead time); narrower pulses can be lost as ahead when a drain lags (interface specification 5.2) | block bench `random_load` |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.061%, block 0.078% (fed at the chip's TopMetal2 crossings) | release run |
+| Partition size | about 17,000 cells (est.); placed cells, spares out, at most release 1.0's 24,926 plus the layout of the mends' cells, 26,829 (budgets, section 7) | 18,872 synthesized, 26,667 placed and 814 spare | `make cell-kinds`, release run |
+| Top size | about 14,500 cells (est.); placed cells, spares out, at most release 1.0's 32,485 | 17,515 synthesized, 30,357 placed and 484 spare | `make cell-kinds`, release run |
+| Utilization at the floorplan | partition sized at 52% | 54.0% (window 49% to 55%), 60.1% after placement with spares | `make check-floorplan-part`, release run |
 | Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
-| core_clk insertion delay at the block's registers | reported for integration | mean 2.304 ns slow, 1.034 ns fast; partitions' registers 1.978 to 2.297 ns slow | `make check-clocks`, release run |
-| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.245 ns worst at slow, 0.112 ns at fast | `make check-clocks`, release run |
-| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | 20 chains flushed: 16 x 1,086 or 1,087, 3 x 1,694 or 1,695, 125 (pclk); 124 spare flip-flops on none | `make check-scan-top`, release run |
+| core_clk insertion delay at the block's registers | reported for integration | mean 2.687 ns slow, 1.132 ns fast; partitions' registers 2.358 to 2.840 ns slow | `make check-clocks`, release run |
+| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.231 ns worst at slow, 0.074 ns at fast | `make check-clocks`, release run |
+| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | 20 chains flushed: 16 x 1,138, 3 x 1,694 or 1,695, 127 (pclk); 74 spare flip-flops in each partition and 44 in the top on none | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
 | Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.8%, 99.2% | release run |
 | Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 96.7%, 90.0% (29 of 30 and 18 of 20); block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -4.2 to +3.6 ps of sign-off at light inputs; partition Liberty -6.7 to +11.3 ps at the inputs and -2.0 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -5.8 to +5.5 ps of sign-off at light inputs; partition Liberty -11.4 to +13.2 ps at the inputs and -2.1 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit b3eff04, the base for the next full-mask tape-out.
+Release 2.1 is commit 2b73758, the base for the next full-mask
+tape-out. It mends four defects of release 2.0's RTL and lays both levels
+out afresh from the mended RTL, on release 2.0's outlines, pins, power
+grid, clock plan and spare-cell plan. No ECO was
+made, so no script or patch is kept for one. Each defect has a test in the
+project's own benches that fails on release 2.0's RTL and passes on the
+mended one (`runs/release_2_1.rst`, section 2):
+
+- Pairing no longer stops after a stray or lost edge and a long idle.
+  Queued edges age: a queue is kept while its newest edge is at most
+  1,536 ticks old and has expired by 1,617 ticks, and a head that a new edge of its polarity has outlived by
+  1,536 ticks is removed, each counted as an orphan, and the pairing
+  difference keeps its sign up to 4,096 ticks (interface specification,
+  section 4.4). Partition run `long_idle`.
+- The calendar drain reads one entry a cycle after full buckets, because
+  the release sorter holds ten entries instead of eight. Partition run
+  `drain_rate`: six full buckets in 24 cycles (28 before).
+- No word or toggle of the APB crossing changes under a reset of either
+  domain: the request and response words and both toggles have no reset,
+  and each toggle is realigned only while the other half is unlinked. A
+  read cut by a core reset ends with its value or with an error and data
+  0, never without an error and with 0. Block run `core_reset` (its
+  `reset_read` phase).
+- Address 0x000C ends with an error, as every address outside the map.
+  Block run `registers` (its `local_map` phase).
+
+The layouts needed five changes, each found on a sign-off figure of an
+earlier layout (`runs/release_2_1.rst`, section 3):
+
+- The partition's pairing and sort channels grew from 90 and 110 um to
+  110 and 120 um, because the new logic filled them and pushed the queue
+  banks' hold buffers to the far side of the banks.
+- The top's last capacitance repair cuts wires at 500 um instead of
+  800 um, and its last setup repair keeps 0.5 ns of margin, because the
+  router detours in the band and sign-off reads such nets at about twice
+  the global routes' capacitance.
+- A core_clk leaf that an output-buffer SRAM joins from over 100 um away
+  gets a `sg13g2_buf_4` driver.
+- The synthesis keeps the reset synchronizers' outputs as nets, because
+  it had built the test-mode choice with a term through which
+  `core_rst_n` reached the core registers past the synchronizer.
+
+The partition's placed-cell bound grows with the cells that the mends add
+(budgets, section 7).
+
+From a fresh clone of that commit with an empty build folder, `make
+signoff` built both levels, ran the sign-off command at each with the
+release bars, wrote the hand-off and ran every own check: SIGNOFF PASS
+hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), 24 hand-off files
+with four SDC read-backs within 1 ps, 17 of 17 own checks, in 36 min 11 s
+(`runs/release_2_1.rst`). An earlier start on 2abe76a failed the block's
+clock check alone (228 ps of clock slew at a spare flip-flop, limit
+150 ps), which 2b73758 mended. The LEF abstracts equal release 2.0's pin
+by pin. The block's hold slack is thin (+0.016 ns at the fast corner).
+CI passed on 2b73758, 8 of 8 steps in 11 min 30 s, from a fresh clone
+with an empty HOME beside the release run.
+
+![Partition with spares](doc/hb_part_spares.png)
+
+The partition of release 2.1 with its 37 spare clusters in red (`make
+doc/hb_part_spares.png`; drawn again from the release run's DEF, it
+equals this file byte for byte): a lattice over the intake band and the
+right-hand column, and rows of clusters in the wider channels between the
+left column's SRAMs.
+
+![Block with spares](doc/hb_top_spares.png)
+
+The block of release 2.1 with its 22 spare clusters in red (`make
+doc/hb_top_spares.png`, likewise), in the strip at the inner corner, along
+the band and beside the partitions, where the top's registers stand.
+
+## Release 2.0 (previous)
+
+Release 2.0 is commit b3eff04.
 Its RTL and bench are release 1.2's: the loss and error counters stop at
 0xFFFF (interface specification, sections 6.2 to 6.4), and each level's
 bench has the `saturate` run. Both levels were laid out afresh from that
@@ -97,20 +171,8 @@ documents only, in 23 min 25 s beside the release run, and on 7d3a150,
 which adds `make check-space-markers` and records, in 20 min 2 s alone on
 the machine of the release run.
 
-![Partition with spares](doc/hb_part_spares.png)
 
-The partition of release 2.0 with its 39 spare clusters in red (`make
-doc/hb_part_spares.png`; drawn again from the release run's DEF, it
-equals this file byte for byte): a lattice over the intake band and the
-right-hand column, and rows of clusters in the channels between the left column's SRAMs.
-
-![Block with spares](doc/hb_top_spares.png)
-
-The block of release 2.0 with its 23 spare clusters in red (`make
-doc/hb_top_spares.png`, likewise), in the strip at the inner corner, along
-the band and beside the partitions, where the top's registers stand.
-
-## Release 1.2 (previous)
+## Release 1.2
 
 Release 1.2 is commit 1b1403f. It made the loss and error counters
 saturate as a functional ECO on release 1.1.1's routed databases of both
@@ -175,41 +237,25 @@ no tags; each release is named by its commit.
 
 ## Left out or open
 
-- A metal-only ECO has not been tried on the spare cells of release 2.0;
-  that is the next job. Floorplan section 9.6 states the steps and the
-  hazards that the review found (R50).
+- A metal-only ECO has not been tried on the spare cells; that is the
+  next job. Floorplan section 9.6 states the steps and the hazards that
+  the review found (R50).
 - Spare flip-flops hang on `core_clk` only. An ECO in the top's `pclk`
   domain must move a spare's clock pin onto a `pclk` leaf.
 - The kit's extra rule decks. The command's release bar leaves them out
   above 10,000 cells, at both levels, so they are run on the same layouts
-  outside sign-off. On release 2.0's partition (the release run's own
-  layout) the DRC with every extra rule (`make drc-extra-part`, 862
-  rules) found no marker, in 1,635 s. On the block's layout of the
-  release run, `make drc-extra-top` (started 14:31, decks from 15:02) was
-  stopped at 17:08 with its front-end (`extra0`) and latch-up (`extra4`)
-  extra decks unfinished after 2 h 6 min; every other deck ended. The
-  main decks' front end and wells and the extra decks 1, 2 and 3 found no
-  marker. The back end found four M2.b markers (a 45 nm notch), one in
-  each partition at the same place, 12.455 um above its bottom edge;
-  sign-off's own back-end deck listed the same four and set them aside
-  inside the black-boxed partition, whose own decks, extra rules too,
-  found none. The DRC reads each partition cut down to the region near its
-  edges. `make check-space-markers` runs the space check again near each
-  marker on the whole GDS and finds no pair closer than 0.21 um; on the
-  cut layout that the DRC read it finds each marker again. `extra5` found
-  eight M4.d markers near the partitions' top edges, each on a polygon of
-  0.1449 to 27.6 um2 whole (`make check-area-markers`; rule 0.144 um2). Earlier
-  runs of the block's extra decks were stopped unfinished twice on
-  release 2.0's working layout (release 2.0 record, section 1).
-  On earlier layouts the block's latch-up deck with rules LU.c and LU.c1
-  (`extra4`) never ended: the command stopped it at its 180-minute
-  time-out on release 1.0.1's layout, and runs on releases 1.1 and 1.1.1
-  were stopped unfinished after 2 h 0 min and 5 h 7 min. Three
-  minimum-area markers (two M4.d, one M5.d) of the block's deck `extra5`
-  on release 1.1.1's layout lie on polygons that the command's cut of each
-  partition to its edge region splits, a fault of the command's cut; `make
-  check-area-markers` measures each marked polygon whole on the block's
-  GDS (9.289, 0.1449 and 30.427 um2 against the rule's 0.144 um2).
+  outside sign-off. On release 2.1's partition (`make drc-extra-part` in a
+  working checkout whose partition DEF equals the release run's byte for
+  byte) the DRC with every extra rule (862 rules) found no marker, in
+  647 s. The block's extra decks were not run on release 2.1's layout.
+  On release 2.0's block layout `make drc-extra-top` was stopped with its
+  front-end (`extra0`) and latch-up (`extra4`) decks unfinished after
+  2 h 6 min; the other decks found four M2.b markers, which `make
+  check-space-markers` does not find on the whole GDS (the DRC reads each
+  partition cut to its edge region), and eight M4.d markers on polygons of
+  0.1449 um2 or more whole (`make check-area-markers`; rule 0.144 um2)
+  (release 2.0 record). On earlier layouts the block's latch-up deck never
+  ended, once stopped by the command's own 180-minute time-out.
 - The density rules, at both levels, since no metal fill is drawn.
 - No locked limit was found to misstate the requirements.
 
@@ -224,8 +270,9 @@ with what made it and what read it back.
 
 ## Known weaknesses
 
-Release 1.2's new runs leave these gaps, which release 2.0 keeps, since
-its bench is release 1.2's and locked. `COUNT_LOST` is driven across
+Release 1.2's new runs leave these gaps, which release 2.1 keeps, since
+its bench changes add the four defects' tests and nothing else.
+`COUNT_LOST` is driven across
 0xFFFF by four partition losses in one cycle, never by the five-event
 cycle of four losses and a buffer drop. The partition's expected
 `COUNT_INTAKE_OVERFLOW` is taken from the edges presented less those
@@ -236,23 +283,32 @@ modulo arithmetic and would be wrong near 0xFFFF, which no existing run
 reaches. At the block, the partitions' saturating branch is reached only
 by the partition's bench.
 
-Mutants that no test at the ports reaches survive at releases 1.1.1, 1.2 and 2.0, each
-listed with its reason in the release record: at the block a clock
-gate's test enable stuck at 0 (it acts only while `scan_en` is high; the
-scan flush's self-test shows a gate so tied), a calendar entry time
-without reset (it loads a reset register at every edge), the output
+Mutants that no test at the ports reaches survive, each listed with its
+reason in the release record. At the block they are release 2.0's four: a
+clock gate's test enable stuck at 0 (it acts only while `scan_en` is
+high; the scan flush's self-test shows a gate so tied), a calendar entry
+time without reset (it loads a reset register at every edge), the output
 buffer's second word without reset (written before it is read) and a port
-gate that opens every cycle (it loads a word that nothing reads); at the
-partition a slot choice stuck on, which changes `sort_data` only while
-`sort_valid` is low, where the stream leaves it undefined, and a pipeline
-valid flag without reset. In the release 2.0 run a third partition mutant
-survived, the release's slot time without reset (written before it is
-read): the command's proof of it, which runs under a CPU-time limit,
-ended in the second release 2.0 start and in one run of release 1.1's RTL,
-and in this run and release 1.1's release run it was stopped at that
-limit with no answer. None is proved equivalent: the command's
-proofs of the four block survivors did not end, the slot choice's found
-that difference, and the valid flag's stopped undecided.
+gate that opens every cycle (it loads a word that nothing reads). At the
+partition they are a slot choice stuck on, which changes `sort_data` only
+while `sort_valid` is low, where the stream leaves it undefined, a
+pipeline valid flag without reset, and a new entry in the release
+sorter's tenth slot marked complete, which reaches no output because only
+a bucket's last entry can land in that slot. None is proved equivalent:
+these are reasons, not proofs.
+
+The release 2.1 tests leave these gaps (record, section 6). The queue's
+expiry is tested at 1,496 ticks (kept) and from 2,100 ticks on, not
+between 1,537 and 1,617 ticks, where the 64-tick steps and the 16-cycle
+sweep decide it. The APB-reset half of the crossing's mend rests on its
+structure, since a simulation without delays cannot show a part-cleared
+word. A core reset is placed across `CLUSTER_WINDOW` reads only, at one
+clock ratio. The drain rate is measured in one partition with
+`sort_ready` high. The block's hold slack at the fast corner is
++0.016 ns, and its setup closure rests on the last repair's 0.5 ns
+margin: before it, layouts of the same RTL lay between -0.755 and
++1.118 ns at sign-off.
+
 The timing test at frame boundaries (`top:boundary`) holds the pipeline
 to the rule that interface specification 4.7 now states, which binds a
 later change of the pipeline's length only through its fixed latency. A
@@ -272,7 +328,8 @@ up. The top's cell count exceeds its estimate, mostly by the 31-hit
 cluster history and the repair that carries long wires across the L. With
 the clock gates, the insertion delay at the block's registers rose by
 0.71 ns at slow, because the partition's own tree is deeper below its
-gates and the top's tree is balanced against it. The partition's power is judged at
+gates and the top's tree is balanced against it; it rose by 0.38 ns more
+in release 2.1's layout. The partition's power is judged at
 one edge a cycle, which barely reads the calibration table, and the block
 counts each partition at that run's power.
 
