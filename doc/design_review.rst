@@ -623,3 +623,110 @@ check that covers it are listed below.
      - Reason given as gate-level simulation of the final netlist, which
        sign-off's ``gatesim`` runs
      - ``gatesim`` of both levels
+
+9 Review of the Release 2.1 Changes
+===================================
+
+The three architecture changes of release 2.1 (the ageing of the pending
+queues, the ten-entry release sorter and the APB crossing across a
+reset) were read by a reviewer who had no part in them, from the
+requirements, the plan and the interface specification alone, after the
+release run. The reviewer worked cases by hand and with small scripts of
+its own. Each finding, its answer and the run or check that covers it are
+listed below. Where the finding came from a gap in the documents and the
+design already behaves as the answer says, the fix is to the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R57
+     - The plan gave a queue word's lap bit as the lap of port time in
+       which the edge arrived. A falling edge with coarse count 3520
+       presented at port time 424 of the next lap would then be placed a
+       whole lap late and lost as an orphan, and so would any edge
+       presented across the wrap.
+     - Major
+     - Plan 2.2 states the design's rule: the lap of the edge's coarse
+       count, one before port time's when the coarse count lies above
+       port time
+     - ``part:saturate`` (edges presented 300 to 900 ticks after their
+       coarse counts over some 200 laps of port time), ``part:long_idle``
+   * - R58
+     - The specification did not say over what range ``d`` is exact, so a
+       model that takes the signed 24-bit difference decides pairs more
+       than 2,048 ticks apart otherwise.
+     - Minor
+     - Interface 4.4 says that the age limit keeps every head within
+       4,096 ticks of a new edge and that ``d`` never wraps
+     - ``part:long_idle``; the partition model takes the exact difference
+   * - R59
+     - The order of the full-queue rule against the age rules was not
+       given, and its wording also dropped an edge of the other polarity
+       at a full queue.
+     - Minor
+     - Interface 4.4 limits it to an edge of the queue's polarity, after
+       the age rules, and lists it in the table. An expired queue is still
+       emptied one head at a time, three cycles each (interface 4.2)
+     - ``part:saturate`` (full queues, then expiry and flush)
+   * - R60
+     - The plan's sizing of the release sorter held a bucket's entries
+       until its last hit left; so sized, ten entries would make full
+       buckets wait.
+     - Minor
+     - Plan 2.3 states that each entry is free again the cycle after its
+       hit leaves, and why ten entries are exactly enough
+     - ``part:drain_rate`` (full and mixed runs at one entry a cycle)
+   * - R61
+     - A hit written to bucket ``D`` in the cycle that its read starts was
+       undefined.
+     - Minor
+     - None needed: the drain does not start a bucket while a hit for it
+       is being written, and interface 4.6 says that such a bucket is read
+       from the next cycle
+     - ``part:calendar``, ``part:lateness``
+   * - R62
+     - Read as the plan then stood, nothing realigned the toggles after a
+       core reset alone, so the next access would return the previous
+       one's answer.
+     - Major
+     - Plan 3 describes the crossing: the ``pclk`` half drops ``apb_up``
+       when it sees the core half down or unlinked, and the core half
+       realigns its answer toggle while it sees ``apb_up`` low
+     - ``top:core_reset`` (accesses after each reset), ``top:registers``
+   * - R63
+     - A core reset shorter than a ``pclk`` period may be missed by the
+       ``pclk`` half's synchronizers, so an access cut by it might never
+       end, or be taken again.
+     - Major
+     - None needed in the design: the core half stays unlinked after any
+       reset until it has seen ``apb_up`` low, so the ``pclk`` half sees
+       the unlinked level and ends the access with an error. A test was
+       added
+     - ``top:core_reset``: 5 ns and 25 ns core resets at each tenth of a
+       ``pclk`` period across a write (140 placements), every write ends
+       and none is taken again
+   * - R64
+     - With toggles without reset, a four-state simulation would keep them
+       unknown, and the first core access would never end.
+     - Major
+     - None needed: the ``pclk`` half sets its request toggle to 0 before
+       ``apb_up`` rises after its reset, and the core half copies it
+     - The four-state check of the block; every block run
+   * - R65
+     - The plan did not describe the crossing at all.
+     - Minor
+     - Plan 3 describes it, with the synchronizers' reset values
+     - As R62
+   * - R66
+     - A calibration table write cut by a core reset may end with an
+       error although the word was written, since the tables keep their
+       contents.
+     - Minor
+     - Interface 3.1 says so
+     - None; the outcome follows from the kept contents

@@ -147,7 +147,9 @@ While the core domain is in reset:
 A core register access in progress when a core reset starts ends with
 ``apb_pslverr`` high and read data 0, unless the core domain had already
 answered it. It then ends without an error, with the answer given before
-the reset (a read's register value, or a write that has taken effect).
+the reset (a read's register value, or a write that has taken effect). A
+calibration table write that ends with the error may still have taken
+effect, since the tables keep their contents through a core reset.
 
 A core reset clears every ``core_clk`` register to its reset value, empties
 every FIFO, the calendars and the output buffer, and clears the time base.
@@ -235,8 +237,9 @@ The edge's time stamp is ``{coarse, fine}``.
 
 Each channel holds a pending queue of up to 64 unpaired edges, all of one
 polarity, in the order they were granted. A new edge of the same polarity as
-the queue, or any edge with the queue empty, is appended. A new edge that
-finds 64 edges queued is dropped and counted in ``COUNT_QUEUE_FULL``.
+the queue, or any edge with the queue empty, is appended. A new edge of the
+queue's polarity that finds 64 edges queued, after the age rules below, is
+dropped and counted in ``COUNT_QUEUE_FULL``.
 
 Each channel keeps the trailing time of its last hit. A rising edge that is
 not later than it (signed difference of 0 or less) is stale, since the
@@ -274,6 +277,7 @@ Case                                        Queue holds            Outcome
 New rising edge is stale                    any                    Dropped, ``COUNT_ORPHAN`` + 1, and the queue is unchanged
 Queue has expired                           either                 The head is removed, ``COUNT_ORPHAN`` + 1, and the new edge is decided again against the next head (or appended)
 New edge 1536 ticks or more after the head  edges of its polarity  The head is removed, ``COUNT_ORPHAN`` + 1, and the new edge is decided again against the next head (or appended)
+64 queued, new edge of their polarity       edges of its polarity  Dropped, ``COUNT_QUEUE_FULL`` + 1, and the queue is unchanged
 Head rising edge is stale                   rising edges           The head is removed, ``COUNT_ORPHAN`` + 1, and the new falling edge is decided again against the next head (or appended)
 0 <= d < 104 ticks                          either                 A hit: the head is removed, the new edge is used
 d >= 104 ticks                              rising edges           Over-width: the head is removed, ``COUNT_OVER_WIDTH`` + 1, and the new falling edge is decided again against the next head (or appended)

@@ -107,8 +107,10 @@ flip-flops. A queue whose newest edge is 1537 to 1616 ticks old has expired,
 and a new edge of the queue's polarity that is 1536 ticks later than the
 head removes it, so no head is ever more than about 3,200 ticks older than a
 new edge. A queue word carries one bit more than the
-stamp, the lap of port time in which the edge arrived, so that the pairing
-difference keeps its sign up to 4,096 ticks. The limit exceeds the longest
+stamp, the lap of the edge's coarse count: port time's lap, or the one
+before when the coarse count lies above port time, since an edge is
+presented after its coarse count. The pairing difference then keeps its
+sign up to 4,096 ticks. The limit exceeds the longest
 wait for a partner that is still kept, 128 + 1023 ticks at the largest
 delivery delay.
 
@@ -140,9 +142,12 @@ random arrivals the merge's queue holds the partitions' releases, so a drain
 can fall tens of ticks behind the due time before it catches up, and a pulse
 of ``w`` ticks is lost as ahead once its drain lags by ``w + 8`` ticks or
 more. A drain that passed only one empty bucket per cycle could never win
-back such a lag. The release sorter holds ten entries. A full bucket keeps
-its four entries there for ten cycles, from the start of its read until its
-last hit leaves, so ten entries let a full bucket start every four cycles. Lateness is judged against
+back such a lag. The release sorter holds ten entries. A bucket claims
+room for all its entries when its read starts, and each entry is free for
+a new claim from the cycle after its hit leaves. A full bucket's hits leave
+six to nine cycles after its start, so when full buckets start every four
+cycles, the third finds two entries of the first and four of the second
+still claimed, and ten entries are exactly enough. Lateness is judged against
 the drain pointer, not the due time, so a drain that lags delays hits
 without losing them.
 
@@ -180,6 +185,24 @@ The time base is loaded by the first ``frame_sync`` after a core reset, which
 must mark coarse count 0. Frames are half a wrap long, so a sync at coarse
 count 2048 would load the counter 2,048 ticks off. Such a pulse is counted as
 an error, and the readout system raises ``frame_sync`` only at coarse count 0.
+
+The APB crossing joins a ``pclk`` half and a ``core_clk`` half. Each half
+raises a link level (``apb_up``, ``core_linked``) and shows that it is
+alive, and each reads the other's levels through two-stage synchronizers.
+The core half's synchronizer of ``apb_up`` leaves its reset high, so the
+core half always waits to see ``apb_up`` low before it links. A request is
+a toggle with a held word (write, address, data), and the answer is a
+toggle with a held read word. No toggle or word has a reset, so neither
+half's reset can change what the other may be sampling. The ``pclk`` half
+drops ``apb_up`` when it sees the core half down or unlinked, sets its
+request toggle to 0 once it has seen the core half unlinked for a cycle,
+and raises ``apb_up`` a cycle later. The core half stays unlinked after
+its own reset until it has seen ``apb_up`` low and then high. While it sees
+``apb_up`` low it sets its answer toggle to the synchronized request
+toggle, and while unlinked it takes that toggle as already seen. An access
+ends when the answer toggle equals the request toggle while both halves
+are linked, and with an error when the link drops first, so an access cut
+by a reset of any length ends, and no request is taken twice.
 
 4 Floorplan
 ===========
