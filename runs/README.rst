@@ -411,8 +411,10 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 ``hb_top`` ``--release``           2abe76a     FAIL: clocks only, slew 228 ps at a spare flip-flop (first start)
 ``hb_part`` extra rule decks       2abe76a     DRC with 862 rules passed, 0 markers, 647 s (layout of the release 2.1 run)
 ``hb_top`` ``make record``         2b73758     15 figures recorded (layout ``hb_top`` 16)
-``hb_part`` ``--release``          2b73758     SIGNOFF PASS, 30 checks passed (release 2.1 run)
-``hb_top`` ``--release``           2b73758     SIGNOFF PASS, 31 checks passed (release 2.1 run)
+``hb_part`` ``--release``          2b73758     SIGNOFF PASS, 30 checks passed (second release 2.1 start)
+``hb_top`` ``--release``           2b73758     SIGNOFF PASS, 31 checks passed (second start; block coverage 99.8%, 99.2%)
+``hb_part`` ``--release``          ad713ff     SIGNOFF PASS, 30 checks passed (release 2.1 run)
+``hb_top`` ``--release``           ad713ff     SIGNOFF PASS, 31 checks passed (release 2.1 run; short core resets tested)
 =================================  ==========  ==================================================
 
 3 Records

@@ -10,7 +10,7 @@ Release 2.1 Run
 1 Run
 =====
 
-Release 2.1 is commit 2b73758. It mends four defects of release 2.0's
+Release 2.1 is commit ad713ff. It mends four defects of release 2.0's
 RTL, adds a test for each to the project's benches, and lays both levels
 out afresh from the mended RTL, with release 2.0's outlines, pins, power
 grid, clock plan and spare-cell plan. No ECO was made, so release 2.0's
@@ -18,9 +18,17 @@ layout needs no script or patch of its own. The run was made from a fresh
 clone of that commit with ``build/`` linked to an empty folder. ``make
 signoff`` built both levels, ran the sign-off command at each with the
 release bars, wrote the hand-off views and lists of spares, and ran every
-own check. It started at 04:01:38 and took 36 min 11 s. An earlier start,
-on commit 2abe76a at 03:10:15, passed the partition and failed the block's
-clock check alone (section 3), which commit 2b73758 mended.
+own check. It started at 04:52:32 and took 40 min 33 s. Two earlier
+starts did not end the release. The first, on commit 2abe76a at 03:10:15,
+passed the partition and failed the block's clock check alone (section
+3), which commit 2b73758 mended. The second, on 2b73758 at 04:01:38,
+passed everything in 36 min 11 s (SIGNOFF PASS at both levels, 24
+hand-off files, 17 of 17 own checks); a design review of the changes
+(design review section 9) then led to a test of core resets shorter than
+a ``pclk`` period and to corrections of the plan and specification, which
+are commit ad713ff. Its layouts, timing and power equal the second
+start's, byte for byte in the DEFs; the block's line coverage rose from
+99.8% to 100% and its branch coverage from 99.2% to 99.5%.
 
 The steps and their results are listed below. The times are read from the
 files that each step wrote.
@@ -28,10 +36,10 @@ files that each step wrote.
 =================================  ===================================================  ================
 Step                               Result                                               Ended after
 =================================  ===================================================  ================
-Partition layout and sign-off      SIGNOFF PASS hb_part: 30 passed                      8 min 8 s
-Block layout and sign-off          SIGNOFF PASS hb_top: 31 passed                       31 min 40 s
-Hand-off                           24 files; 4 SDC read-backs within 1 ps               34 min 31 s
-Own checks                         17 of 17 passed                                      36 min 11 s
+Partition layout and sign-off      SIGNOFF PASS hb_part: 30 passed                      9 min 8 s
+Block layout and sign-off          SIGNOFF PASS hb_top: 31 passed                       35 min 52 s
+Hand-off                           24 files; 4 SDC read-backs within 1 ps               38 min 41 s
+Own checks                         17 of 17 passed                                      40 min 33 s
 =================================  ===================================================  ================
 
 The verdicts as the command printed them:
@@ -44,9 +52,9 @@ The verdicts as the command printed them:
 The DEFs of both levels equal, byte for byte, those of the working
 checkout's last layouts (section 3, ``hb_part`` 14 and ``hb_top`` 16),
 and the pictures drawn again from the run's DEFs equal the committed ones.
-CI passed on 2abe76a (8 of 8 steps, 14 min 21 s) and on 2b73758 (8 of 8,
-11 min 30 s), each from a fresh clone with an empty HOME, beside a release
-start.
+CI passed on 2abe76a (8 of 8 steps, 14 min 21 s), on 2b73758 (8 of 8,
+11 min 30 s) and on ad713ff (8 of 8, 12 min 40 s), each from a fresh clone
+with an empty HOME, beside a release start.
 
 2 Defects and Tests
 ===================
@@ -111,7 +119,12 @@ toggle is realigned only while the other half is unlinked. The
 ``reset_read`` phase places a core reset at each tenth of a ``pclk``
 period across a ``CLUSTER_WINDOW`` read at three phases (195 placements):
 on release 2.0's RTL 60 ended with no error and data 0, on the mended RTL
-107 end with 0x2A5 and 88 with an error and data 0. Its APB-reset part (140
+107 end with 0x2A5 and 88 with an error and data 0. A later phase pulls
+``core_rst_n`` low for only 5 ns or 25 ns, shorter than a ``pclk`` period,
+at each tenth of a period across a write (140 placements): on the mended
+RTL 80 writes end without an error and 60 with one, every one ends, and
+none is taken again after the reset (this phase passes on release 2.0's
+RTL too). Its APB-reset part (140
 placements across a write) passes on both RTLs, since a simulation without
 delays clears a word at once, so that half of the mend rests on the
 structure alone (no reset on the words, realignment only while unlinked).
@@ -251,7 +264,7 @@ Static IR drop, worst rail (%)        0.0826            0.0614            0.0851
 Synthesized cells                     17,516            18,872            17,439            17,515
 Placed cells, spares out              24,584            26,667            30,810            30,357
 Spare clusters and cells              39, 858           37, 814           23, 506           22, 484
-Coverage, lines and branches (%)      100, 100          100, 100          99.8, 99.2        99.8, 99.2
+Coverage, lines and branches (%)      100, 100          100, 100          99.8, 99.2        100, 99.5
 Mutants caught, all and control       29/30, 18/20      29/30, 18/20      27/30, 19/20      27/30, 19/20
 ====================================  ================  ================  ================  ================
 
@@ -339,16 +352,13 @@ survivors keep release 2.0's reasons (README, Known weaknesses).
   so the part-cleared write that the old RTL allowed cannot be shown, and
   the new test passes on both RTLs. The crossings check passes, and
   checks the structure only.
-- ``reset_read`` cuts ``CLUSTER_WINDOW`` reads only, at one clock ratio
-  (four ``core_clk`` periods to a ``pclk`` period) and three phases.
-  Partition, walk and calibration accesses and writes cut by a core
-  reset are not covered.
+- ``reset_read`` cuts ``CLUSTER_WINDOW`` reads with 240 ns core resets and
+  writes with 5 ns and 25 ns ones, at one clock ratio (four ``core_clk``
+  periods to a ``pclk`` period). Partition, walk and calibration accesses
+  cut by a core reset are not covered.
 - ``drain_rate`` measures one partition with ``sort_ready`` held high; the
   rate under backpressure at the block is not measured.
 - The ageing of a head by a newer edge of its polarity is tested with
   queues of one to four edges, not near the 64-edge limit.
-- The block's line coverage misses ``hb_apb_port.sv`` lines 92 and 93
-  (``apb_up`` dropped when the link falls while the core half is alive),
-  as no run drops the link that way.
 - The partition's power rise is not split between the new logic and the
   new layout.

@@ -17,7 +17,7 @@ doc/hb_top_layout.png`, drawn in a working checkout; drawn again from the
 release run's DEF, it equals this file byte for byte).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 2.1 (commit 2b73758,
+figure comes from the release run of release 2.1 (commit ad713ff,
 section Release 2.1) unless the Run column names another;
 `runs/README.rst` keeps every run.
 
@@ -50,13 +50,13 @@ section Release 2.1) unless the Run column names another;
 | Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.231 ns worst at slow, 0.074 ns at fast | `make check-clocks`, release run |
 | Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | 20 chains flushed: 16 x 1,138, 3 x 1,694 or 1,695, 127 (pclk); 74 spare flip-flops in each partition and 44 in the top on none | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
-| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 99.8%, 99.2% | release run |
+| Coverage, lines and branches | >= 90% | partition 100%, 100%; block 100%, 99.5% | release run |
 | Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 96.7%, 90.0% (29 of 30 and 18 of 20); block 90.0%, 95.0% (27 of 30 and 19 of 20) | release run |
 | Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; block Liberty -5.8 to +5.5 ps of sign-off at light inputs; partition Liberty -11.4 to +13.2 ps at the inputs and -2.1 to +1.5 ps at the outputs | `make handoff`, `make check-views`, release run |
 
 ## Release 2.1
 
-Release 2.1 is commit 2b73758, the base for the next full-mask
+Release 2.1 is commit ad713ff, the base for the next full-mask
 tape-out. It mends four defects of release 2.0's RTL and lays both levels
 out afresh from the mended RTL, on release 2.0's outlines, pins, power
 grid, clock plan and spare-cell plan. No ECO was
@@ -105,13 +105,16 @@ From a fresh clone of that commit with an empty build folder, `make
 signoff` built both levels, ran the sign-off command at each with the
 release bars, wrote the hand-off and ran every own check: SIGNOFF PASS
 hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), 24 hand-off files
-with four SDC read-backs within 1 ps, 17 of 17 own checks, in 36 min 11 s
+with four SDC read-backs within 1 ps, 17 of 17 own checks, in 40 min 33 s
 (`runs/release_2_1.rst`). An earlier start on 2abe76a failed the block's
 clock check alone (228 ps of clock slew at a spare flip-flop, limit
-150 ps), which 2b73758 mended. The LEF abstracts equal release 2.0's pin
-by pin. The block's hold slack is thin (+0.016 ns at the fast corner).
-CI passed on 2b73758, 8 of 8 steps in 11 min 30 s, from a fresh clone
-with an empty HOME beside the release run.
+150 ps), which 2b73758 mended; a start on 2b73758 passed everything, and
+ad713ff adds a test of short core resets and the corrections of a design
+review (design review section 9) to it, with the same layouts. The LEF
+abstracts equal release 2.0's pin by pin. The block's hold slack is thin
+(+0.016 ns at the fast corner). CI passed on ad713ff, 8 of 8 steps in
+12 min 40 s, from a fresh clone with an empty HOME beside the release
+run.
 
 ![Partition with spares](doc/hb_part_spares.png)
 
@@ -302,8 +305,8 @@ expiry is tested at 1,496 ticks (kept) and from 2,100 ticks on, not
 between 1,537 and 1,617 ticks, where the 64-tick steps and the 16-cycle
 sweep decide it. The APB-reset half of the crossing's mend rests on its
 structure, since a simulation without delays cannot show a part-cleared
-word. A core reset is placed across `CLUSTER_WINDOW` reads only, at one
-clock ratio. The drain rate is measured in one partition with
+word. Core resets are placed across `CLUSTER_WINDOW` accesses only, at
+one clock ratio. The drain rate is measured in one partition with
 `sort_ready` high. The block's hold slack at the fast corner is
 +0.016 ns, and its setup closure rests on the last repair's 0.5 ns
 margin: before it, layouts of the same RTL lay between -0.755 and
