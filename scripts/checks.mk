@@ -1,6 +1,6 @@
 # ==========================================================================
 # checks.mk
-# Scan flush and four-state checks of both levels
+# Scan flush and four-state checks of both levels, and the load-loss measurement
 # ==========================================================================
 
 CHECK_SCRATCH ?= build/checks/scratch
@@ -13,7 +13,7 @@ SCAN_SELFTEST_PART_CHAIN ?= 1
 SCAN_SELFTEST_TOP_CHAIN  ?= 17
 
 .PHONY: check-scan-part check-scan-top check-scan-selftest \
-	check-four-state check-four-state-selftest
+	check-four-state check-four-state-selftest load-loss
 
 # --------------------------------------------------------------------------
 # Scan flush
@@ -53,3 +53,13 @@ check-four-state:
 check-four-state-selftest:
 	scripts/four_state.sh part --selftest
 	scripts/four_state.sh top --selftest
+
+# --------------------------------------------------------------------------
+# Losses under random arrivals
+# --------------------------------------------------------------------------
+
+# The block bench's random_load run at one pulse width a run, widths 3 to
+# 40 ticks, three seeds, 24 frames of load each: a measurement outside
+# sign-off and CI (about 3 minutes with four runs side by side)
+load-loss:
+	scripts/load_loss.sh
