@@ -697,6 +697,7 @@ The changes for chip integration are listed below.
      - Address 0x000C (word 3 of the ``pclk`` block) now ends with
        ``apb_pslverr`` high and data 0. A core register access cut by a
        core reset ends with the answer given before the reset or with an
-       error and data 0 (section 5). Edges that wait in a channel's queue
-       for 1,536 ticks or more are dropped and counted in
+       error and data 0 (section 5). A channel's queue expires once its
+       newest edge is more than 1,536 ticks old, and the channel's next
+       edge then removes the queued edges, each counted in
        ``COUNT_ORPHAN`` (interface specification, section 4.4).

@@ -89,7 +89,13 @@ Bits     Field       Meaning
 The coarse count of an edge delivered without delay equals the port time of
 the cycle in which it is presented (section 4.1). Edges may be delivered
 late, and the rising and falling streams of one channel may be delayed by
-different amounts. Channels 0 to 15 belong to partition 0, 16 to 31 to
+different amounts. An edge is never presented before its coarse count, so
+the block takes every coarse count as lying less than 4096 ticks before
+port time when the edge is paired (section 4.4), a few cycles after it is
+presented. An edge paired 4096 ticks or more after its coarse count is
+taken to be a lap later, as a stray edge of that time. An edge presented
+with a coarse count above port time is taken as late by 4096 ticks less
+that difference. Channels 0 to 15 belong to partition 0, 16 to 31 to
 partition 1, and so on.
 
 2.3 Hit link

@@ -99,14 +99,19 @@ not later than it belongs to a pulse already closed and is discarded, so a
 lost falling edge puts pairing out of step for one pulse at most. The
 trailing time is forgotten 1536 ticks after its coarse count, by a sweep that
 checks one channel a cycle, so it is never compared across the wrap of the
-stamps.
+stamps. A hit whose trailing edge is already that old when the hit is made
+leaves no trailing time.
 
 Queued edges age by the same sweep, which also checks the coarse count of
 each channel's newest queued edge, kept in steps of 64 ticks to save 96
 flip-flops. A queue whose newest edge is 1537 to 1616 ticks old has expired,
 and a new edge of the queue's polarity that is 1536 ticks later than the
 head removes it, so no head is ever more than about 3,200 ticks older than a
-new edge. A queue word carries one bit more than the
+new edge. An edge that is already 1600 ticks old or more when it is queued,
+judged on the full 12-bit difference of port time and its coarse count,
+expires its queue at once, since edges may be delivered late without a
+bound. Both ages are exact up to a lap, because an edge is never presented
+before its coarse count. A queue word carries one bit more than the
 stamp, the lap of the edge's coarse count: port time's lap, or the one
 before when the coarse count lies above port time, since an edge is
 presented after its coarse count. The pairing difference then keeps its
