@@ -415,6 +415,13 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 ``hb_top`` ``--release``           2b73758     SIGNOFF PASS, 31 checks passed (second start; block coverage 99.8%, 99.2%)
 ``hb_part`` ``--release``          ad713ff     SIGNOFF PASS, 30 checks passed (release 2.1 run)
 ``hb_top`` ``--release``           ad713ff     SIGNOFF PASS, 31 checks passed (release 2.1 run; short core resets tested)
+``hb_part`` ``--release``          92e9713     all but record passed (working checkout, mended RTL)
+``hb_part`` extra rule decks       92e9713     DRC with 862 rules passed, 0 markers, 537 s (working checkout)
+``hb_top`` ``make record``         e787a84     FAIL: hold -0.058 ns at 4 SRAM address pins (layout 17)
+``hb_top`` ``make record``         e787a84     FAIL: setup -0.413 ns (layout 18, last hold repair added)
+``hb_top`` ``make record``         5049d4a     both levels' figures recorded (layout 19)
+``hb_part`` ``--release``          ca2eae0     SIGNOFF PASS, 30 checks passed (release 2.2 run)
+``hb_top`` ``--release``           ca2eae0     SIGNOFF PASS, 31 checks passed (release 2.2 run; cell-kinds FAIL after it)
 =================================  ==========  ==================================================
 
 3 Records
@@ -423,7 +430,8 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
 ``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst``,
-``release_1_2.rst``, ``release_2_0.rst`` and ``release_2_1.rst`` for the
+``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst`` and
+``release_2_2.rst`` for the
 release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.
