@@ -15,8 +15,8 @@ from the layouts of release 1.1 (commit 5e6ca26, the release run of
 byte in its DEFs, and its release run signed off both levels. Release 1.2
 (``runs/release_1_2.rst``) is a functional ECO on release 1.1.1's routed
 layouts of both levels, and section 11 lists what it changes for chip
-integration. Releases 2.0 and 2.1 were laid out afresh, and sections 12
-and 13 list what they change.
+integration. Releases 2.0, 2.1 and 2.2 were laid out afresh, and sections
+12 to 14 list what they change.
 
 1 Outline and Partitions
 ========================
@@ -701,3 +701,39 @@ The changes for chip integration are listed below.
        newest edge is more than 1,536 ticks old, and the channel's next
        edge then removes the queued edges, each counted in
        ``COUNT_ORPHAN`` (interface specification, section 4.4).
+
+14 Changes in Release 2.2
+=========================
+
+Release 2.2 mends the pairing of edges delivered long after their coarse
+counts and lays both levels out afresh from the mended RTL on release
+2.1's outlines, pins, power grid, clock plan and spare-cell plan. The
+changes for chip integration are listed below. Sections 3 and 4 still give
+release 2.1's drop and clock figures. The release 2.2 figures are in the
+README and in the record of its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ports, pins and outline of both levels
+     - Unchanged. Each LEF abstract equals release 2.1's pin by pin
+       (``scripts/lef_pins.py``, 488 and 1,544 pins).
+   * - Power grid and feed points
+     - Unchanged.
+   * - Clock tree
+     - Built afresh on the same clock plan. The block's registers see
+       ``core_clk`` at a mean of 2.958 ns slow and 1.280 ns fast.
+   * - Spare cells
+     - 38 clusters (836 cells) in each partition and 21 (462 cells) in
+       the top, listed in ``LEVEL_spares.csv`` of the hand-off.
+   * - Views, GDS, netlist, SPEF and hand-off SDCs of both levels
+     - New, from the release 2.2 run, in ``build/handoff/``.
+   * - Power
+     - Partition 14.30 mW and block 84.09 mW in sign-off's workloads.
+   * - Programming
+     - None. An edge is never presented before its coarse count. One
+       paired 4,096 ticks or more after its coarse count is taken a lap
+       later (interface specification, section 2.2).
