@@ -134,15 +134,15 @@ coarser TopMetal2 pitch raises the drop and must be checked again.
 
 The specification limits the static drop to 3% per rail, split into 2.0%
 inside a partition and 1.0% in the top, because the two drops add. The
-shares and the worst drops that the release run's sign-off measured at
-each level's workload power (report folders ``build/signoff/hb_part`` and
+shares and the worst drops that the release 2.2 run's sign-off measured
+at each level's workload power (report folders ``build/signoff/hb_part`` and
 ``build/signoff/hb_top``) are listed below.
 
 ==========  =====  ==================  ==================
 Level       Share  VDD                 VSS
 ==========  =====  ==================  ==================
-Partition   2.0%   0.045% (0.54 mV)    0.047% (0.57 mV)
-Top         1.0%   0.077% (0.93 mV)    0.059% (0.70 mV)
+Partition   2.0%   0.0742% (0.89 mV)   0.0495% (0.59 mV)
+Top         1.0%   0.0566% (0.68 mV)   0.0672% (0.81 mV)
 ==========  =====  ==================  ==================
 
 4 Clocks and Port Timing
@@ -173,28 +173,28 @@ Partition's own tree               Skew limit 0.15 ns, at most 8 sinks a leaf
 =================================  =============================================
 
 The clock arrivals were measured by ``make check-clocks`` in the release
-2.1 run, with sign-off's extracted parasitics of each level, and each
+2.2 run, with sign-off's extracted parasitics of each level, and each
 pin's arrival taken midway between its early and late arrival. The
 register counts include the spare flip-flops, which are sinks of the tree
-(44 at the top, 74 in each partition). They are listed below in ns, as
+(42 at the top, 76 in each partition). They are listed below in ns, as
 minimum, mean and maximum.
 
 ======================================  ========  ======  =====================  =====================
 Sinks                                   Clock     Count   Slow                   Fast
 ======================================  ========  ======  =====================  =====================
-Top registers                           core_clk  5,128   2.542, 2.687, 2.913    1.066, 1.132, 1.221
-Top registers on port paths             core_clk  131     2.691, 2.854, 2.883    1.141, 1.205, 1.215
-Output-buffer SRAM clock pins           core_clk  4       3.056, 3.079, 3.102    1.280, 1.288, 1.296
-Partition clock pins                    core_clk  4       0.824, 0.926, 1.086    0.350, 0.383, 0.412
-Partition registers, timed flat         core_clk  18,504  2.358, 2.557, 2.840    0.998, 1.089, 1.196
-Partition registers, partition alone    core_clk  4,626   1.552, 1.650, 1.772    0.655, 0.714, 0.792
-Top registers                           pclk      127     0.646, 0.650, 0.654    0.280, 0.281, 0.284
+Top registers                           core_clk  5,126   2.854, 2.958, 3.184    1.225, 1.280, 1.352
+Top registers on port paths             core_clk  131     2.957, 3.126, 3.184    1.272, 1.335, 1.352
+Output-buffer SRAM clock pins           core_clk  4       3.210, 3.244, 3.278    1.381, 1.391, 1.401
+Partition clock pins                    core_clk  4       0.930, 0.994, 1.042    0.425, 0.428, 0.433
+Partition registers, timed flat         core_clk  18,512  2.542, 2.678, 2.937    1.127, 1.168, 1.340
+Partition registers, partition alone    core_clk  4,628   1.646, 1.719, 1.931    0.718, 0.753, 0.919
+Top registers                           pclk      127     0.587, 0.591, 0.597    0.264, 0.267, 0.270
 ======================================  ========  ======  =====================  =====================
 
-The top's registers span 0.371 ns at slow and 0.155 ns at fast, and three
+The top's registers span 0.330 ns at slow and 0.127 ns at fast, and three
 quarters of them lie behind clock gates. Timed flat, the four partitions'
-register means lie 0.030 to 0.231 ns from the top's register mean at slow
-and 0.014 to 0.074 ns at fast, against the 0.5 ns that the check allows.
+register means lie 0.233 to 0.344 ns from the top's register mean at slow
+and 0.107 to 0.118 ns at fast, against the 0.5 ns that the check allows.
 
 The port budgets are the specification's and count from the clock arrival
 at the block's registers. They are listed below.
@@ -681,9 +681,9 @@ The changes for chip integration are listed below.
    * - Power grid and feed points
      - Unchanged, so the feed-point tables of both levels stand.
    * - Clock tree
-     - Built afresh on the same clock plan. The insertion delays of
-       section 4 are those of the release 2.1 run: the block's registers
-       at a mean of 2.687 ns slow and 1.132 ns fast.
+     - Built afresh on the same clock plan. In the release 2.1 run the
+       block's registers saw ``core_clk`` at a mean of 2.687 ns slow and
+       1.132 ns fast.
    * - Spare cells
      - 37 clusters (814 cells) in each partition and 22 (484 cells) in
        the top, listed in ``LEVEL_spares.csv`` of the hand-off.
@@ -708,9 +708,7 @@ The changes for chip integration are listed below.
 Release 2.2 mends the pairing of edges delivered long after their coarse
 counts and lays both levels out afresh from the mended RTL on release
 2.1's outlines, pins, power grid, clock plan and spare-cell plan. The
-changes for chip integration are listed below. Sections 3 and 4 still give
-release 2.1's drop and clock figures. The release 2.2 figures are in the
-README and in the record of its release run.
+changes for chip integration are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -724,8 +722,7 @@ README and in the record of its release run.
    * - Power grid and feed points
      - Unchanged.
    * - Clock tree
-     - Built afresh on the same clock plan. The block's registers see
-       ``core_clk`` at a mean of 2.958 ns slow and 1.280 ns fast.
+     - Built afresh on the same clock plan. Section 4 gives its arrivals.
    * - Spare cells
      - 38 clusters (836 cells) in each partition and 21 (462 cells) in
        the top, listed in ``LEVEL_spares.csv`` of the hand-off.

@@ -134,6 +134,19 @@ cells removed by repair 1,221 (969), other repair buffers 4,601 (4,527),
 clock tree cells 1,131 (1,172). Release 2.1's counts come from its layout
 rebuilt from ad713ff on this machine. The bound of 26,829 was not changed.
 
+The release run's build was lost with its machine. The integration notes'
+drops per rail (section 3) and clock arrivals (section 4) were read from a
+repeat of the release run: a fresh clone of ca2eae0, ``make signoff`` on
+2026-12-22, 38 minutes. It gave SIGNOFF PASS at both levels with the record
+check equal to ``runs/signoff.csv`` (20 and 17 figures), the same flat
+timing, and the same own-check results, cell-kinds failing at 26,875
+placed cells. Its drops per rail were partition VDD 0.0742% (0.890 mV) and
+VSS 0.0495% (0.594 mV), block VDD 0.0566% (0.679 mV) and VSS 0.0672%
+(0.806 mV). Of the top's 5,126 ``core_clk`` registers, 3,909 lie behind a
+clock gate, counted by a one-off layout tool session on the final database
+that follows each register's clock net up through buffers and inverters;
+that session is not part of the project's checks.
+
 The LEF abstracts of the hand-off equal release 2.1's pin by pin (488 and
 1,544 pins, 0 differences, ``scripts/lef_pins.py`` against release 2.1's
 abstracts rebuilt from ad713ff).
