@@ -91,9 +91,10 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 # Timing repair
 # --------------------------------------------------------------------------
 
-# Inputs of the SRAMs need hold margin at the fast corner, where sign-off
-# takes min RC. A margin of 0.1 ns left 1 ps there.
-export HOLD_SLACK_MARGIN  = 0.15
+# Hold slack kept in hand at every end. The SRAMs' inputs, which sign-off
+# times with min RC at the fast corner, get 0.05 ns more from the layout
+# constraints' hold uncertainty on their clock pins.
+export HOLD_SLACK_MARGIN  = 0.10
 export SETUP_SLACK_MARGIN = 0.0
 
 # --------------------------------------------------------------------------
