@@ -80,6 +80,32 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(HB_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Sign-off times the short paths into the SRAMs with min RC at the fast
+# corner, and read them up to 0.09 ns worse than repair's estimate on the
+# global routes, against 0.04 ns for paths between registers in 99 of 100
+# (release 2.2's partition layout). Repair keeps HOLD_SLACK_MARGIN in hand at
+# every end, and the SRAMs' clock pins (A_CLK, B_CLK) take the hold
+# uncertainty HB_SRAM_HOLD_UNCERTAINTY in place of the clock's, so that
+# their inputs keep more. The stage's constraints carry it to the repair on
+# the global routes; sign-off reads its own constraints.
+if {[info exists ::env(HB_SRAM_HOLD_UNCERTAINTY)]} {
+  set memory_clocks 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$term getMTerm] getName]]} {
+        incr memory_clocks
+      }
+    }
+  }
+  set pins [get_pins */?_CLK]
+  if {[llength $pins] != $memory_clocks} {
+    error "post_cts.tcl: [llength $pins] pins match */?_CLK, the SRAMs have $memory_clocks clock pins"
+  }
+  set_clock_uncertainty -hold $::env(HB_SRAM_HOLD_UNCERTAINTY) $pins
+  puts "post_cts.tcl: hold uncertainty $::env(HB_SRAM_HOLD_UNCERTAINTY) ns at $memory_clocks memory clock pins"
+}
 estimate_parasitics -placement
 report_clock_skew
 

@@ -1,9 +1,17 @@
 # ==========================================================================
 # pre_grt.tcl
-# Routing capacity and antenna diodes at the input pins
+# Routing capacity, Metal5's capacitance and antenna diodes at the inputs
 # ==========================================================================
 
 source flow/common/layers.tcl
+
+# The repairs on the global routes read Metal5 at sign-off's capacitance
+# where the level sets HB_METAL5_CAPACITANCE (pF/um). The platform's table
+# gives Metal5 0.086 fF/um, half of what sign-off extracts.
+if {[info exists ::env(HB_METAL5_CAPACITANCE)]} {
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance $::env(HB_METAL5_CAPACITANCE)
+  puts "pre_grt.tcl: Metal5 read at $::env(HB_METAL5_CAPACITANCE) pF/um"
+}
 
 # The top's wires reach each input pin from outside, where the partition's
 # abstract states no antenna area. A diode beside each input's first cell

@@ -92,16 +92,26 @@ export POST_CTS_TCL           = flow/common/post_cts.tcl
 # --------------------------------------------------------------------------
 
 # Hold slack kept in hand at every end. The SRAMs' inputs, which sign-off
-# times with min RC at the fast corner, get 0.05 ns more from the layout
-# constraints' hold uncertainty on their clock pins.
-export HOLD_SLACK_MARGIN  = 0.10
-export SETUP_SLACK_MARGIN = 0.0
+# times with min RC at the fast corner, get 0.05 ns more: their clock pins
+# take 0.10 ns of hold uncertainty in repair, against the clock's 0.05
+# (flow/common/post_cts.tcl), so that they keep 0.15 ns in hand as before.
+export HOLD_SLACK_MARGIN        = 0.10
+export HB_SRAM_HOLD_UNCERTAINTY = 0.10
+export SETUP_SLACK_MARGIN       = 0.0
 
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = flow/common/pre_grt.tcl
+# The repairs on the global routes read Metal5 at 0.154 fF/um: a
+# least-squares fit of sign-off's extracted capacitance (slow corner, max
+# RC) of the partition's 7,965 signal nets of 50 um or more on their routed
+# length by layer gave 0.171, 0.198, 0.178 and 0.154 fF/um on Metal2 to
+# Metal5, against the platform's 0.086 on Metal5. A path whose nets ran
+# 195 and 228 um on Metal5 through a NAND4 and a NOR2 missed setup by
+# 0.072 ns at sign-off.
+export PRE_GLOBAL_ROUTE_TCL  = flow/common/pre_grt.tcl
+export HB_METAL5_CAPACITANCE = 1.54E-04
 
 # --------------------------------------------------------------------------
 # Finishing
