@@ -96,11 +96,19 @@ skew limit of 0.15 ns and at most 8 sinks a leaf. The SRAMs' clock pins are
 then joined to the nearest register leaf with room under that fanout, so
 that they see the registers' insertion delay.
 
-Timing repair keeps 0.15 ns of hold slack at the fast corner. The SRAMs'
-hold times (0.35 ns at the fast corner for the calibration table's
-``A_DIN``) make the short paths into them the closest hold paths, and
-sign-off times the fast corner with min RC, 12% below the flow's nominal
-wires. A repair margin of 0.1 ns left 1 ps at sign-off. The uncertainty is 0.29 ns for setup and 0.05 ns for hold, and cell
+Timing repair keeps 0.1 ns of hold slack at the fast corner at every
+end, and 0.15 ns at the SRAMs' inputs. The SRAMs' hold times (0.35 ns at
+the fast corner for the calibration table's ``A_DIN``) make the short
+paths into them the closest hold paths, and sign-off times the fast
+corner with min RC, 12% below the flow's nominal wires: on release 2.2's
+layout it read them up to 0.09 ns worse than repair's estimate on the
+global routes, and the paths between registers up to 0.04 ns worse in 99
+of 100. After the clock tree the flow therefore gives the SRAMs' clock
+pins 0.1 ns of hold uncertainty, 0.05 ns more than the clock's; sign-off
+reads the constraints, which give every pin the clock's. The repairs on
+the global routes read Metal5 at 0.154 fF/um, the capacitance that
+sign-off extracts there, against the platform's 0.086 fF/um.
+The uncertainty is 0.29 ns for setup and 0.05 ns for hold, and cell
 and net delays are derated by 5% early and late. Every port is driven by
 ``sg13g2_buf_4`` and every output carries 10 fF.
 
