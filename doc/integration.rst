@@ -15,8 +15,8 @@ from the layouts of release 1.1 (commit 5e6ca26, the release run of
 byte in its DEFs, and its release run signed off both levels. Release 1.2
 (``runs/release_1_2.rst``) is a functional ECO on release 1.1.1's routed
 layouts of both levels, and section 11 lists what it changes for chip
-integration. Releases 2.0, 2.1 and 2.2 were laid out afresh, and sections
-12 to 14 list what they change.
+integration. Releases 2.0, 2.1, 2.2 and 2.2.1 were laid out afresh, and
+sections 12 to 15 list what they change.
 
 1 Outline and Partitions
 ========================
@@ -134,15 +134,15 @@ coarser TopMetal2 pitch raises the drop and must be checked again.
 
 The specification limits the static drop to 3% per rail, split into 2.0%
 inside a partition and 1.0% in the top, because the two drops add. The
-shares and the worst drops that the release 2.2 run's sign-off measured
+shares and the worst drops that the release 2.2.1 run's sign-off measured
 at each level's workload power (report folders ``build/signoff/hb_part`` and
 ``build/signoff/hb_top``) are listed below.
 
 ==========  =====  ==================  ==================
 Level       Share  VDD                 VSS
 ==========  =====  ==================  ==================
-Partition   2.0%   0.0742% (0.89 mV)   0.0495% (0.59 mV)
-Top         1.0%   0.0566% (0.68 mV)   0.0672% (0.81 mV)
+Partition   2.0%   0.0653% (0.78 mV)   0.0508% (0.61 mV)
+Top         1.0%   0.0495% (0.59 mV)   0.0618% (0.74 mV)
 ==========  =====  ==================  ==================
 
 4 Clocks and Port Timing
@@ -170,31 +170,32 @@ SRAM clock pins                    Off the net while the tree is built, then one
                                    and has no clock gate above it
 Hold margin in repair              0.15 ns
 Partition's own tree               Skew limit 0.15 ns, at most 8 sinks a leaf
+Partition's hold margin in repair  0.10 ns, and 0.15 ns at its SRAMs' inputs
 =================================  =============================================
 
 The clock arrivals were measured by ``make check-clocks`` in the release
-2.2 run, with sign-off's extracted parasitics of each level, and each
+2.2.1 run, with sign-off's extracted parasitics of each level, and each
 pin's arrival taken midway between its early and late arrival. The
 register counts include the spare flip-flops, which are sinks of the tree
-(42 at the top, 76 in each partition). They are listed below in ns, as
+(44 at the top, 76 in each partition). They are listed below in ns, as
 minimum, mean and maximum.
 
 ======================================  ========  ======  =====================  =====================
 Sinks                                   Clock     Count   Slow                   Fast
 ======================================  ========  ======  =====================  =====================
-Top registers                           core_clk  5,126   2.854, 2.958, 3.184    1.225, 1.280, 1.352
-Top registers on port paths             core_clk  131     2.957, 3.126, 3.184    1.272, 1.335, 1.352
-Output-buffer SRAM clock pins           core_clk  4       3.210, 3.244, 3.278    1.381, 1.391, 1.401
-Partition clock pins                    core_clk  4       0.930, 0.994, 1.042    0.425, 0.428, 0.433
-Partition registers, timed flat         core_clk  18,512  2.542, 2.678, 2.937    1.127, 1.168, 1.340
-Partition registers, partition alone    core_clk  4,628   1.646, 1.719, 1.931    0.718, 0.753, 0.919
-Top registers                           pclk      127     0.587, 0.591, 0.597    0.264, 0.267, 0.270
+Top registers                           core_clk  5,128   2.790, 2.929, 3.139    1.194, 1.240, 1.300
+Top registers on port paths             core_clk  131     2.955, 3.098, 3.124    1.241, 1.292, 1.297
+Output-buffer SRAM clock pins           core_clk  4       3.265, 3.291, 3.317    1.354, 1.362, 1.370
+Partition clock pins                    core_clk  4       1.012, 1.022, 1.034    0.435, 0.444, 0.458
+Partition registers, timed flat         core_clk  18,512  2.595, 2.691, 2.821    1.123, 1.173, 1.286
+Partition registers, partition alone    core_clk  4,628   1.627, 1.712, 1.831    0.704, 0.745, 0.844
+Top registers                           pclk      127     0.640, 0.647, 0.653    0.283, 0.286, 0.289
 ======================================  ========  ======  =====================  =====================
 
-The top's registers span 0.330 ns at slow and 0.127 ns at fast, and three
+The top's registers span 0.349 ns at slow and 0.105 ns at fast, and three
 quarters of them lie behind clock gates. Timed flat, the four partitions'
-register means lie 0.233 to 0.344 ns from the top's register mean at slow
-and 0.107 to 0.118 ns at fast, against the 0.5 ns that the check allows.
+register means lie 0.227 to 0.250 ns from the top's register mean at slow
+and 0.053 to 0.076 ns at fast, against the 0.5 ns that the check allows.
 
 The port budgets are the specification's and count from the clock arrival
 at the block's registers. They are listed below.
@@ -722,7 +723,7 @@ changes for chip integration are listed below.
    * - Power grid and feed points
      - Unchanged.
    * - Clock tree
-     - Built afresh on the same clock plan. Section 4 gives its arrivals.
+     - Built afresh on the same clock plan.
    * - Spare cells
      - 38 clusters (836 cells) in each partition and 21 (462 cells) in
        the top, listed in ``LEVEL_spares.csv`` of the hand-off.
@@ -734,3 +735,38 @@ changes for chip integration are listed below.
      - None. An edge is never presented before its coarse count. One
        paired 4,096 ticks or more after its coarse count is taken a lap
        later (interface specification, section 2.2).
+
+15 Changes in Release 2.2.1
+===========================
+
+Release 2.2.1 keeps release 2.2's RTL, constraints, outlines, pins, power
+grid, clock plan and spare-cell plan, changes the partition's hold
+margins and the Metal5 capacitance of its last repairs, and lays both
+levels out afresh. The changes for chip integration are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Ports, pins and outline of both levels
+     - Unchanged. Each LEF abstract equals release 2.2's pin by pin
+       (``scripts/lef_pins.py``, 488 and 1,544 pins).
+   * - Power grid and feed points
+     - Unchanged. Section 3 gives the drops.
+   * - Clock tree
+     - Built afresh on the same clock plan. Section 4 gives its arrivals.
+   * - Hold across the partition boundary
+     - +0.082 ns in flat timing at the fast corner (+0.154 ns in release
+       2.2), on a block input into a partition's input register; the
+       partition's repair now keeps 0.10 ns of hold in hand there.
+   * - Spare cells
+     - 38 clusters (836 cells) in each partition and 22 (484 cells) in
+       the top, listed in ``LEVEL_spares.csv`` of the hand-off.
+   * - Views, GDS, netlist, SPEF and hand-off SDCs of both levels
+     - New, from the release 2.2.1 run, in ``build/handoff/``.
+   * - Power
+     - Partition 14.27 mW and block 83.92 mW in sign-off's workloads.
+   * - Programming
+     - None.

@@ -344,6 +344,43 @@ cells and macros.
      - not read
      - 0
      - 566,938 (cells)
+   * - ``hb_part`` 16, hold margin 0.10 ns, SRAM clock pins' hold
+       uncertainty in the layout constraints (release 2.2.1 record)
+     - cc8c002
+     - GDS
+     - +0.088 (s)
+     - 0
+     - +0.093 (s)
+     - not read
+     - not read
+     - 511,603 (cells)
+   * - ``hb_part`` 17, SRAM clock pins' hold uncertainty set in the flow
+     - not kept
+     - GDS
+     - -0.072 (s)
+     - not read
+     - +0.068 (s)
+     - not read
+     - not read
+     - not read
+   * - ``hb_part`` 18, Metal5 read at 0.154 fF/um on the global routes
+     - 95bad6e
+     - GDS
+     - +0.332 (s)
+     - 0
+     - +0.083 (s)
+     - not read
+     - 0
+     - 510,409 (cells)
+   * - ``hb_top`` 20, views of ``hb_part`` 18
+     - 95bad6e
+     - GDS
+     - +1.005 (s)
+     - 0
+     - +0.130 (s)
+     - not read
+     - 0
+     - 576,206 (cells)
 
 2 Sign-off Runs
 ===============
@@ -422,6 +459,12 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 ``hb_top`` ``make record``         5049d4a     both levels' figures recorded (layout 19)
 ``hb_part`` ``--release``          ca2eae0     SIGNOFF PASS, 30 checks passed (release 2.2 run)
 ``hb_top`` ``--release``           ca2eae0     SIGNOFF PASS, 31 checks passed (release 2.2 run; cell-kinds FAIL after it)
+``hb_part`` ``--release``          cc8c002     FAIL: lock, the layout constraints changed; stopped there (working checkout)
+``hb_part`` ``make record``        95bad6e     20 figures recorded (layout ``hb_part`` 18, committed in 7f653f9)
+``hb_part`` ``--release``          95bad6e     SIGNOFF PASS, 30 checks passed (working checkout)
+``hb_top`` ``make record``         95bad6e     15 figures recorded after the partition's sign-off (layout 20)
+``hb_part`` ``--release``          7f653f9     SIGNOFF PASS, 30 checks passed (release 2.2.1 run)
+``hb_top`` ``--release``           7f653f9     SIGNOFF PASS, 31 checks passed (release 2.2.1 run; 17 of 17 own checks)
 =================================  ==========  ==================================================
 
 3 Records
@@ -430,8 +473,8 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 The records are the files ``hb_part_NN_*.rst``, ``hb_top_NN_*.rst`` and
 ``power_NN_*.rst`` in this folder, and ``release_1_0.rst``,
 ``release_1_0_1.rst``, ``release_1_1.rst``, ``release_1_1_1.rst``,
-``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst`` and
-``release_2_2.rst`` for the
+``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst``,
+``release_2_2.rst`` and ``release_2_2_1.rst`` for the
 release runs. Each
 gives the cause seen in the reports, the fix, the figures before and
 after, and what was not checked.

@@ -10,50 +10,101 @@ framing, a 256x64 output buffer and an APB register file.
 
 ![Routed block](doc/hb_top_layout.png)
 
-The routed block of release 2.2, L-shaped with the serializer's notch at
+The routed block of release 2.2.1, L-shaped with the serializer's notch at
 the upper right: three partitions on the bottom row, the fourth above the
 band, the top's logic in the strip at the inner corner (`make
 doc/hb_top_layout.png`, drawn from the release run's DEF).
 
 The targets and the figures measured against them are listed below. Every
-figure comes from the release run of release 2.2 (commit ca2eae0,
-section Release 2.2) unless the Run column names another;
+figure comes from the release run of release 2.2.1 (commit 7f653f9,
+section Release 2.2.1) unless the Run column names another;
 `runs/README.rst` keeps every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS with the release bars | SIGNOFF PASS (30 checks) | release run, `build/signoff/hb_part` |
 | Sign-off, block | SIGNOFF PASS with the release bars | SIGNOFF PASS (31 checks); extra rule decks left out, as at any release of this size | release run, `build/signoff/hb_top` |
-| Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 38 clusters, 836 cells, 11,859 um2 (2.31%); every register within 135 um | `make check-spares-part`, release run |
-| Spare cells, block | 1% to 3%; every register within 250 um | 21 clusters, 462 cells, 6,554 um2 (1.10%); every register within 235 um | `make check-spares-top`, release run |
-| LEF pins against release 2.1 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run's hand-off against release 2.1's abstracts rebuilt from ad713ff |
-| Power, partition (`edge_rate` run) | at most 22.0 mW | 14.30 mW (14.42 mW in release 2.1) | release run, goals |
-| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 84.09 mW, of which 4 x 14.30 mW in the partitions (84.09 mW in release 2.1) | release run, goals |
+| Spare cells, partition | 1% to 3% of standard-cell area; every register within 150 um of a complete cluster | 38 clusters, 836 cells, 11,859 um2 (2.32%); every register within 132 um | `make check-spares-part`, release run |
+| Spare cells, block | 1% to 3%; every register within 250 um | 22 clusters, 484 cells, 6,866 um2 (1.19%); every register within 233 um | `make check-spares-top`, release run |
+| LEF pins against release 2.2 | equal | partition 488 pins, block 1,544 pins, no difference | `scripts/lef_pins.py`, release run's hand-off against release 2.2's abstracts rebuilt from ca2eae0 |
+| Power, partition (`edge_rate` run) | at most 22.0 mW | 14.27 mW (14.30 mW in release 2.2) | release run, goals |
+| Power, block (`workload` run, 104 MHz) | at most 118.0 mW | 83.92 mW, of which 4 x 14.27 mW in the partitions (84.09 mW in release 2.2) | release run, goals |
 | Outline, partition | die area at most 1,450,483 um2 | 1,450,482 um2 (1,249.92 x 1,160.46 um) | release run, goals |
 | Outline, block | die area at most 12,150,000 um2 | 12,150,000 um2 (L in a 4,050 x 3,000 um box) | release run, goals |
-| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.223 ns, block +1.054 ns | release run |
-| Hold, fast corner | slack >= 0 | partition +0.080 ns, block +0.132 ns | release run |
-| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.223 ns, block +7.314 ns setup; hold as above | release run |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.490 ns, hold +0.081 ns, +1.058 ns setup and +0.154 ns hold across the partition boundary | `make check-flat-timing`, release run |
+| Core clock, slow corner, 5% OCV, setup | 9.6 ns, slack >= 0 | partition +0.332 ns, block +1.005 ns | release run |
+| Hold, fast corner | slack >= 0 | partition +0.083 ns, block +0.130 ns | release run |
+| Scan shift at 25 MHz (40 ns) | slack >= 0 | partition +24.332 ns, block +7.527 ns setup; hold as above | release run |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.511 ns, hold +0.082 ns, +1.002 ns setup and +0.082 ns hold across the partition boundary | `make check-flat-timing`, release run |
 | Edges accepted per 1,000 cycles | >= 1000 | 1000 | partition bench `edge_rate` |
 | Falling edge to sort-buffer write | <= 13 cycles | 8 | partition bench `latency` |
 | Hits delivered per 1,000 cycles at 1.6 Mhit/s | >= 984 | 984 | block bench `workload` |
 | Calendar drain rate | one entry a cycle (interface specification 4.6) | six full buckets in 24 cycles; runs of 2/4, 3/4 and 1/4 hits in 20, 22 and 18 cycles | partition bench `drain_rate` |
 | Loss with random arrivals at the same rate | counted | 0 ppm in the bench's run (11,901 hits, widths 3 to 40 ticks at random, gaps exponential after a dead time). At one width a run (114 runs of 24 frames, widths 3 to 40 ticks, seeds 1 to 3, 5,503,773 hits): up to 0.39% of a run's pulses lost as ahead at widths 3 to 17 ticks and none at 18 to 40, and up to 62 ppm to full buckets at any width, each counted (interface specification 5.2) | block bench `random_load`; `make load-loss` at ca2eae0 |
-| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.074%, block 0.067% (fed at the chip's TopMetal2 crossings) | release run |
-| Partition size | about 17,000 cells (est.); placed cells, spares out, at most release 1.0's 24,926 plus the layout of the mends' cells, 26,829 (budgets, section 7) | 18,875 synthesized, 26,875 placed and 836 spare: FAIL, 46 cells over the bound (section Release 2.2) | `make cell-kinds`, release run |
-| Top size | about 14,500 cells (est.); placed cells, spares out, at most release 1.0's 32,485 | 17,644 synthesized, 31,383 placed and 462 spare | `make cell-kinds`, release run |
+| Static IR drop per rail | partition 2.0%, block 1.0% | partition 0.065%, block 0.062% (fed at the chip's TopMetal2 crossings) | release run |
+| Partition size | about 17,000 cells (est.); placed cells, spares out, at most release 1.0's 24,926 plus the layout of the mends' cells, 26,829 (budgets, section 7) | 18,875 synthesized, 26,189 placed and 836 spare | `make cell-kinds`, release run |
+| Top size | about 14,500 cells (est.); placed cells, spares out, at most release 1.0's 32,485 | 17,493 synthesized, 31,210 placed and 484 spare | `make cell-kinds`, release run |
 | Utilization at the floorplan | partition sized at 52% | 54.1% (window 49% to 55%), 60.4% after placement with spares | `make check-floorplan-part`, release run |
 | Channels between partitions | <= 100 um | 55.7 um | `make check-floorplan-top`, release run |
-| core_clk insertion delay at the block's registers | reported for integration | mean 2.958 ns slow, 1.280 ns fast; partitions' registers 2.542 to 2.937 ns slow | `make check-clocks`, release run |
-| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.344 ns worst at slow, 0.118 ns at fast | `make check-clocks`, release run |
-| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | PASS, chain lengths not copied from this run (release 2.1: 20 chains, 16 x 1,138, 3 x 1,694 or 1,695, 127 on pclk) | `make check-scan-top`, release run |
+| core_clk insertion delay at the block's registers | reported for integration | mean 2.929 ns slow, 1.240 ns fast; partitions' registers 2.595 to 2.821 ns slow | `make check-clocks`, release run |
+| Partition registers across the hierarchy | within 0.5 ns of the top's mean | 0.250 ns worst at slow, 0.076 ns at fast | `make check-clocks`, release run |
+| Scan chains | full scan, no chain mixes clocks; spare flip-flops on no chain | PASS: 20 chains, 16 x 1,138 in the partitions, 1,695, 1,695 and 1,694 at the top, 127 on pclk | `make check-scan-top`, release run |
 | Withdrawn two-port 1024x32 | none | none; the kit set-up leaves out its views | `make check-floorplan-part` |
 | Coverage, lines and branches | >= 90% | partition 100%, 100%; block 100%, 99.5% | release run |
-| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 96.7%, 90.0% (29 of 30 and 18 of 20); block 86.7%, 95.0% (26 of 30 and 19 of 20), one new survivor without a test (Known weaknesses) | release run |
-| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; `make check-views` PASS, its spreads not copied from this run | `make handoff`, `make check-views`, release run |
+| Mutants caught, all and control | >= 85% (26 of 30), >= 70% | partition 96.7%, 90.0% (29 of 30 and 18 of 20); block 86.7%, 95.0% (26 of 30, one set aside, and 19 of 20), one survivor without a test (Known weaknesses) | release run |
+| Hand-off views read back | SDCs within 1 ps; block Liberty within 10 ps of its sign-off at light inputs; partition Liberty within 15 ps of its extracted netlist | 4 SDCs within 1 ps; `make check-views` PASS, block within 5.1 ps, partition within 13.2 ps | `make handoff`, `make check-views`, release run |
 
-## Release 2.2
+## Release 2.2.1
+
+Release 2.2.1 is commit 7f653f9. It keeps release 2.2's RTL, benches,
+constraints, outlines, pins, power grid, clock plan and spare-cell plan,
+and changes two settings of the partition's timing repair, so that its
+placed cells come under their bound again; both levels were laid out
+afresh, since the block reads the partition's views. No ECO was made.
+
+- Hold margin. Release 2.2's partition kept 0.15 ns of hold slack in hand
+  at every end, a margin set for the SRAMs' inputs, which sign-off times
+  with min RC at the fast corner: 803 of its 1,081 hold buffers sat on
+  paths into register pins. Repair now keeps 0.10 ns at every end, and
+  the SRAMs' clock pins take 0.05 ns more hold uncertainty in the flow
+  after the clock tree, so that their inputs keep 0.15 ns as before. On
+  release 2.2's layout sign-off read register paths up to 0.04 ns worse
+  than repair in 99 of 100 endpoints, and SRAM paths up to 0.09 ns worse
+  (budgets, section 3).
+- Metal5. The first layout with those margins missed setup by 0.072 ns
+  on a path whose nets ran over 190 um on Metal5. A fit of sign-off's
+  extracted capacitance gave Metal5 0.154 fF/um, against the platform's
+  0.086, the fault that the block's last repairs mend since release 2.2.
+  The partition's repairs on the global routes now read Metal5 at the
+  fit.
+
+From a fresh clone of that commit with an empty build folder, `make
+signoff` built both levels, ran the sign-off command at each with the
+release bars, wrote the hand-off and ran every own check: SIGNOFF PASS
+hb_part (30 checks) and SIGNOFF PASS hb_top (31 checks), 24 hand-off files
+with four SDC read-backs within 1 ps, and 17 of 17 own checks, in 72 min
+30 s beside CI and other runs (`runs/release_2_2_1.rst`). The partition's
+placed cells are 26,189 against the bound of 26,829, which was not
+changed; its hold buffers fell from 1,081 to 671, and setup rose from
++0.223 to +0.332 ns. The closest hold path across the partition boundary
+fell from +0.154 to +0.082 ns, the partition's own closest path, which
+repair now pads to 0.10 ns instead of 0.15. The LEF abstracts equal
+release 2.2's pin by pin. CI passed on 7f653f9, 8 of 8 steps in 22 min
+42 s, from a fresh clone with an empty HOME beside the release run.
+
+![Partition with spares](doc/hb_part_spares.png)
+
+The partition with its spare clusters in red (`make
+doc/hb_part_spares.png`): a lattice over the intake band and the
+right-hand column, and rows of clusters in the wider channels between the
+left column's SRAMs.
+
+![Block with spares](doc/hb_top_spares.png)
+
+The block with its spare clusters in red (`make doc/hb_top_spares.png`),
+in the strip at the inner corner, along the band and beside the
+partitions, where the top's registers stand.
+
+## Release 2.2 (previous)
 
 Release 2.2 is commit ca2eae0. It mends one defect of release 2.1's RTL
 and lays both levels out afresh from the mended RTL, on release 2.1's
@@ -93,20 +144,7 @@ bound was left as it stands. The LEF abstracts equal release 2.1's pin by
 pin. CI passed on ca2eae0, 8 of 8 steps in 21 min 42 s, from a fresh
 clone with an empty HOME beside the release run.
 
-![Partition with spares](doc/hb_part_spares.png)
-
-The partition with its spare clusters in red (`make
-doc/hb_part_spares.png`): a lattice over the intake band and the
-right-hand column, and rows of clusters in the wider channels between the
-left column's SRAMs.
-
-![Block with spares](doc/hb_top_spares.png)
-
-The block with its spare clusters in red (`make doc/hb_top_spares.png`),
-in the strip at the inner corner, along the band and beside the
-partitions, where the top's registers stand.
-
-## Release 2.1 (previous)
+## Release 2.1
 
 Release 2.1 is commit ad713ff, the base for the next full-mask
 tape-out. It mends four defects of release 2.0's RTL and lays both levels
@@ -313,18 +351,24 @@ with what made it and what read it back.
 
 ## Known weaknesses
 
-Release 2.2 leaves these gaps. The partition's placed cells are 46 over
-their bound (section Release 2.2); the cause was read from the cell
-counts by kind, and no layout was tried to bring them under it. The
-block's benches leave one new mutant alive: the constant of the trailing
-time's age test `age[10:9] == 2'b11` in the pairing, changed so that a
-trailing time is forgotten at 1,024 ticks instead of 1,536. Only a rising
-edge delivered 1,024 to 1,535 ticks after the channel's last trailing edge
-and not later than it tells the two apart, and no block run presents one;
-it has no test yet. An edge delivered 4,096 ticks or more after its coarse
+Release 2.2.1 leaves these gaps. The block's benches leave one mutant
+alive that release 2.2's draw took: the constant of the trailing time's
+age test `age[10:9] == 2'b11` in the pairing, changed so that a trailing
+time is forgotten at 1,024 ticks instead of 1,536. Only a rising edge
+delivered 1,024 to 1,535 ticks after the channel's last trailing edge and
+not later than it tells the two apart, and no block run presents one; it
+has no test yet. An edge delivered 4,096 ticks or more after its coarse
 count is taken a lap later (interface specification, section 2.2). The
 queue's expiry between 1,537 and 1,617 ticks is still not tested tick by
-tick.
+tick. The partition's hold margins and its Metal5 capacitance rest on
+one layout each (release 2.2's for the margins, the first layout with
+them for Metal5); the closest hold path across the partition boundary is
+now +0.082 ns in flat timing, against +0.154 ns in release 2.2. The
+partition's placed cells are 640 under their bound, and 894 of them are
+tie cells, one for each constant SRAM input: the layout tool's repair
+gives every pin of a block its own tie cell, and in a trial it split
+again the tie cells that had been shared between neighbouring pins
+(record, section 3).
 
 Release 1.2's new runs leave these gaps, which release 2.1 keeps, since
 its bench changes add the four defects' tests and nothing else.
