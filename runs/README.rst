@@ -465,6 +465,7 @@ Release 1.2 views rebuilt          1b1403f     LEF pins of both levels equal rel
 ``hb_top`` ``make record``         95bad6e     15 figures recorded after the partition's sign-off (layout 20)
 ``hb_part`` ``--release``          7f653f9     SIGNOFF PASS, 30 checks passed (release 2.2.1 run)
 ``hb_top`` ``--release``           7f653f9     SIGNOFF PASS, 31 checks passed (release 2.2.1 run; 17 of 17 own checks)
+``hb_part`` extra rule decks       7f653f9     DRC with 862 rules passed, 0 markers, 1,195 s (layout of the release 2.2.1 run)
 =================================  ==========  ==================================================
 
 3 Records

@@ -185,8 +185,9 @@ has no test.
 =============
 
 - The block's extra rule decks, and the density rules at both levels.
-- The partition's extra rule decks on this run's layout: see the runs
-  table (``runs/README.rst``, section 2) for the run made after it.
+  The partition's extra decks ran after the release run on its layout
+  (``make drc-extra-part`` in the same build): 862 rules, PASS with no
+  marker, 1,195 s.
 - The layouts of this run were not compared byte for byte with the
   working checkout's; their cell counts and sign-off figures are equal
   (the record check passed at both levels).

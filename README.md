@@ -323,12 +323,10 @@ no tags; each release is named by its commit.
   domain must move a spare's clock pin onto a `pclk` leaf.
 - The kit's extra rule decks. The command's release bar leaves them out
   above 10,000 cells, at both levels, so they are run on the same layouts
-  outside sign-off. On a partition layout of release 2.2's RTL and
-  scripts in a working checkout, whose sign-off figures equal the release
-  run's, the DRC with every extra rule (`make drc-extra-part`, 862 rules)
-  found no marker, in 537 s; it was not run on the release run's own
-  layout. The block's extra decks were not run on release 2.1's or 2.2's
-  layout.
+  outside sign-off. On the release 2.2.1 run's partition layout the DRC
+  with every extra rule (`make drc-extra-part`, 862 rules) passed with no
+  marker, in 1,195 s. The block's extra decks were not run on release
+  2.1's, 2.2's or 2.2.1's layout.
   On release 2.0's block layout `make drc-extra-top` was stopped with its
   front-end (`extra0`) and latch-up (`extra4`) decks unfinished after
   2 h 6 min; the other decks found four M2.b markers, which `make
